@@ -2,8 +2,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD ?= build/flow
-DETAILED_ROUTE ?= 0
-export FLOW_HOME NUM_CORES BUILD DETAILED_ROUTE
+export FLOW_HOME NUM_CORES BUILD
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SRAM_MASTERS := fakeram7_2048x39 fakeram7_256x32 fakeram7_128x64 fakeram_256x64 fakeram7_64x256
@@ -28,8 +27,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: views synth floorplan pdn scan place cts route ci-flow check-floorplan check-floorplan-bad clock-report \
-        clock-report-route clock-report-bad early FORCE
+.PHONY: views synth floorplan pdn scan place cts route detail final ci-flow check-floorplan check-floorplan-bad clock-report \
+        clock-report-route clock-report-final clock-report-bad vt-mix vt-mix-bad early FORCE
 .DELETE_ON_ERROR:
 
 views: $(BUILD)/views.sum
@@ -77,12 +76,32 @@ $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
-# DETAILED_ROUTE=1 adds detailed routing (route.odb) when the global route allows it.
 route: $(BUILD)/global_route.odb
 $(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
-	$(call stamp,flow/route.tcl flow/corners.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/cts.odb,$(DETAILED_ROUTE))
+	$(call stamp,flow/route.tcl flow/corners.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/cts.odb)
 $(BUILD)/global_route.odb: $(BUILD)/route.sum
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+detail: $(BUILD)/route.odb
+$(BUILD)/detail.sum: $(BUILD)/global_route.odb FORCE
+	$(call stamp,flow/detail.tcl flow/corners.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/global_route.odb)
+$(BUILD)/route.odb: $(BUILD)/detail.sum
+	$(OPENROAD) flow/detail.tcl 2>&1 | tee $(BUILD)/detail.log; test $${PIPESTATUS[0]} -eq 0
+
+# The GDS is streamed by the flow's KLayout script, which finds the LEFs relative to the DEF, so the DEF is
+# written into the flow's results folder. The clock tree and repair add SLVT cells, which synthesis does not
+# use, so the stream step is given all three flavours.
+FINAL_DEF = $(SYNTH_RESULTS)/6_final.def
+final: $(BUILD)/final.gds
+$(BUILD)/final.sum: $(BUILD)/route.odb FORCE
+	$(call stamp,flow/final.tcl flow/setup.tcl $(BUILD)/route.odb)
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	@mkdir -p $(SYNTH_RESULTS)
+	FINAL_DEF=$(FINAL_DEF) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/orfs/logs/asap7/prefetch_coordinator/base
+	$(ORFS) ASAP7_USE_VT="LVT RVT SLVT" do-klayout_tech do-klayout do-gds-merged GDS_MERGED_FILE=$(abspath $@) 2>&1 | tee $(BUILD)/gds.log; \
+	    test $${PIPESTATUS[0]} -eq 0
 
 check-floorplan: $(BUILD)/place.odb
 	DATABASE=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -105,12 +124,25 @@ clock-report-bad: $(BUILD)/cts.odb
 	! DATABASE=$(BUILD)/unclocked_history_bank.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/unclocked_history_bank.log 2>&1
 	grep -q "FAIL macro temporal/history/bank.* has no clock" $(BUILD)/unclocked_history_bank.log
 
+clock-report-final: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb EXTRACTED=1 $(OPENROAD) scripts/clock_report.tcl
+
+vt-mix: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/vt_mix.tcl
+
+# The check must reject a layout in which every third cell was swapped to SLVT.
+vt-mix-bad: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb OUTPUT=$(BUILD)/slvt_heavy.odb $(OPENROAD) tests/cases/slvt_heavy.tcl
+	! DATABASE=$(BUILD)/slvt_heavy.odb $(OPENROAD) scripts/vt_mix.tcl > $(BUILD)/slvt_heavy.log 2>&1
+	grep -q "FAIL SLVT takes" $(BUILD)/slvt_heavy.log
+
 early: $(BUILD)/place.odb
 	signoff run signoff/prefetch_coordinator.toml --early $(BUILD)/place.odb
 
 ci-flow: place check-floorplan check-floorplan-bad early
 
 include model/model.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/prefetch_coordinator.toml
 
@@ -119,6 +151,16 @@ SIGNOFF_CONFIG := signoff/prefetch_coordinator.toml
 # the sources alone: lock, design description, testbench, coverage and mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# The whole level from the sources to GDS, the whole sign-off in both modes, and the project's own checks
+# on the final layout. Every check runs even when an earlier one fails.
+OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad vt-mix vt-mix-bad scan-shift \
+              scan-shift-bad four-state four-state-bad
+.PHONY: signoff own-checks
+own-checks: $(OWN_CHECKS)
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/prefetch_coordinator; \
+	    status=$$?; $(MAKE) -k own-checks && exit $$status
 
 # the test command of continuous integration
 ci: model bench ci-flow

@@ -71,7 +71,14 @@ proc stitch {chain scan_in scan_out} {
     $port disconnect
     $port connect $net
     if {$stand_in ne "NULL"} {
+        set name [$stand_in getName]
         remove_constant $stand_in
+        # Synthesis can share the tie with other logic, which then keeps it. The net is renamed, because a
+        # net named after the port drives the port in a written netlist.
+        set shared [$block findNet $name]
+        if {$shared ne "NULL" && $name eq $scan_out} {
+            $shared rename ${name}_tie
+        }
     }
 }
 

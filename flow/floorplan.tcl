@@ -78,10 +78,11 @@ if {[file exists flow/outline.tcl]} {
     set core_height [snap [expr {$aspect * $core_width}] $row_height]
 }
 set outline [open $build/outline.tcl w]
-puts $outline "set start_cell_area [format %.3f $cell_area]"
-puts $outline "set start_macro_area [format %.3f $macro_area]"
-puts $outline "set core_width [format %.3f $core_width]"
-puts $outline "set core_height [format %.3f $core_height]"
+puts $outline "# outline at 52% starting utilization, written by flow/floorplan.tcl"
+puts $outline "set start_cell_area $cell_area"
+puts $outline "set start_macro_area $macro_area"
+puts $outline "set core_width $core_width"
+puts $outline "set core_height $core_height"
 close $outline
 
 set margin [expr {8 * $row_height}]

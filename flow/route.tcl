@@ -31,6 +31,19 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_utilization 80
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+
+# Hold buffers and the detours of the incremental routes left some scan-enable and select nets in the
+# temporal unit 80 ps over the 320 ps slew limit, and legalization moved cells up to 27 um, which cost one
+# scan hop 15 ps of hold. A second round of repair on the new routes takes both back.
+estimate_parasitics -global_routing
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -max_utilization 80
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_utilization 80
+global_route -start_incremental
+detailed_placement
 file delete $build/congestion.rpt
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 check_placement -verbose
@@ -57,14 +70,10 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 report_negative_slack min fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Detailed routing takes the better part of an hour and is started only on request, and only on a clean
-# global route whose setup is within 5% of the period.
+# The detailed routing stage starts only from a clean global route whose setup is within 5% of the period.
 set period [get_property [get_clocks clk] period]
-if {![info exists ::env(DETAILED_ROUTE)] || !$::env(DETAILED_ROUTE)} {
-    puts "detailed routing not requested"
-} elseif {$overflow || $setup_worst < -0.05 * $period} {
-    error [format "no detailed routing with %d congested regions and %.1f ps of setup slack" $overflow $setup_worst]
-} else {
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/route_drc.rpt -verbose 1
-    write_db $build/route.odb
-}
+set status [open $build/global_route.status w]
+puts $status "overflow $overflow"
+puts $status "setup_worst $setup_worst"
+puts $status "period $period"
+close $status

@@ -19,8 +19,17 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # With GLOBAL_ROUTE=1 the nets are routed globally again and timed on those routes, as on a database from
-# the routing stage. Placement estimates read the skew 15 to 20 ps lower.
-if {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
+# the routing stage. Placement estimates read the skew 15 to 20 ps lower. With EXTRACTED=1 the detailed
+# routes are extracted with the platform's rules, and the one set of parasitics serves both corners.
+if {[info exists ::env(EXTRACTED)] && $::env(EXTRACTED)} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [file dirname $::env(DATABASE)] clock_report.spef]
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+} elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -start_incremental

@@ -1,0 +1,47 @@
+source flow/corners.tcl
+
+# the global route must be clean and nearly meet setup
+set status [open $build/global_route.status]
+set figures [dict create {*}[read $status]]
+close $status
+if {[dict get $figures overflow] || [dict get $figures setup_worst] < -0.05 * [dict get $figures period]} {
+    error "global route with [dict get $figures overflow] congested regions and [dict get $figures setup_worst] ps of setup slack"
+}
+
+read_db $build/global_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# detailed routing
+# The global route is the one that the previous stage left clean (no overflow) and within 5% of the period.
+# Signals stay on M2 to M7; M8 and M9 carry the power straps alone.
+file delete $build/route_drc.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# The kit's technology file has no antenna rules, so this reports nothing; it is run so that a rule added
+# to the file would be seen.
+check_antennas -report_file $build/route_antennas.rpt
+
+# Each marker the router left is one violation entry in its report.
+set markers 0
+if {[file exists $build/route_drc.rpt]} {
+    set report [open $build/route_drc.rpt]
+    set markers [llength [regexp -all -inline -line {^violation type:} [read $report]]]
+    close $report
+}
+puts "router markers after detailed routing: $markers"
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+        if {$unrouted <= 20} { puts "unrouted net [$net getName]" }
+    }
+}
+puts "nets without wires: $unrouted"
+write_db $build/route.odb
