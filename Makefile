@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: views synth floorplan pdn scan place cts route detail final ci-flow check-floorplan check-floorplan-bad clock-report \
+.PHONY: views synth floorplan pdn scan place cts route detail eco final ci-flow check-floorplan check-floorplan-bad clock-report \
         clock-report-route clock-report-final clock-report-bad vt-mix vt-mix-bad early FORCE
 .DELETE_ON_ERROR:
 
@@ -88,6 +88,14 @@ $(BUILD)/detail.sum: $(BUILD)/global_route.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/detail.sum
 	$(OPENROAD) flow/detail.tcl 2>&1 | tee $(BUILD)/detail.log; test $${PIPESTATUS[0]} -eq 0
 
+# Repair on the extracted detailed routes. It is not yet part of the chain to the GDS, because no run of it has
+# finished (runs/route.rst).
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
+	$(call stamp,flow/eco.tcl flow/corners.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/route.odb)
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
 # The GDS is streamed by the flow's KLayout script, which finds the LEFs relative to the DEF, so the DEF is
 # written into the flow's results folder. The clock tree and repair add SLVT cells, which synthesis does not
 # use, so the stream step is given all three flavours.
@@ -123,6 +131,23 @@ clock-report-bad: $(BUILD)/cts.odb
 	DATABASE=$(BUILD)/cts.odb OUTPUT=$(BUILD)/unclocked_history_bank.odb $(OPENROAD) tests/cases/unclocked_history_bank.tcl
 	! DATABASE=$(BUILD)/unclocked_history_bank.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/unclocked_history_bank.log 2>&1
 	grep -q "FAIL macro temporal/history/bank.* has no clock" $(BUILD)/unclocked_history_bank.log
+
+# hand-off views: abstract, netlist, parasitics, constraints and a timing model for each corner, with the GDS
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BUILD)/final.gds
+	VIEW=abstract $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff_abstract.log 2>&1
+	VIEW=parasitics $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff_parasitics.log 2>&1
+	VIEW=slow $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff_slow.log 2>&1
+	VIEW=fast $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff_fast.log 2>&1
+	cp $(BUILD)/final.gds $(HANDOFF)/prefetch_coordinator.gds
+
+# layout picture of the final database, cells coloured by unit
+PYTHON_EXE ?= python3
+.PHONY: picture
+picture: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb OUTPUT=$(BUILD)/picture.boxes $(OPENROAD) scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture.boxes $(BUILD)/final.png
 
 clock-report-final: $(BUILD)/final.odb
 	DATABASE=$(BUILD)/final.odb EXTRACTED=1 $(OPENROAD) scripts/clock_report.tcl

@@ -55,8 +55,8 @@ count only, so it can arrive late in the cycle.
 Floorplan
 ---------
 
-The outline at the starting utilization of 52% is 217.57 x 261.09 um of core (run place-2), frozen at RTL freeze. The
-access record enters on the west edge, the request port, contention inputs, clock, reset and scan ports on the south
+The outline at the starting utilization of 52% is 217.566 x 261.09 um of core in a die of 221.886 x 265.41 um (run
+route-1). It is frozen in ``flow/outline.tcl``. The access record enters on the west edge, the request port, contention inputs, clock, reset and scan ports on the south
 edge, and the ring on the north edge. A 20 x 20 um keep-out in the north-east corner holds the slice's process and
 thermal monitor, with no cells and no routing on M1 to M4. Signals use M1 to M7. M8 and M9 carry power only, and the
 supply pins are on M9.

@@ -20,8 +20,16 @@ cts-3    global     leaf clusters of 12     -9.2      n/a       -2.8 ps   0     
 cts-4    global     macros kept off the     -6.8      -0.0125   -10.2 ps  0         n/a   skew 76.4 ps, insertion
          route      ends of the flops'                                                    370.6 ps, hold buffers
                     latency range                                                         3.09% of cell area
+route-1  global     second repair round on  -15.2     -0.0216   met       0         n/a   skew 76.4 ps, insertion
+         route      the final routes                                                      370.6 ps, hold buffers
+                                                                                          3.10%, SLVT 2.41%
+route-1  detailed   first detailed route,   -61.0     -1.70     -5.1 ps   n/a       9     55,714 placed cells,
+         route      fill and GDS;                                                         utilization 54.1%
+                    timed by signoff-1
 =======  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
-Hold, overflow and DRC are not applicable before the clock tree and routing.
+Hold, overflow and DRC are not applicable before the clock tree and routing. The DRC column counts router markers; the
+KLayout deck's markers are in ``route.rst``. signoff-1 and signoff-2 are whole ``signoff run`` passes on the layout of
+route-1, the second with ``--record``, which wrote ``signoff.csv``.
 
-Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``.
+Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``.
