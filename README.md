@@ -24,7 +24,7 @@ with 22 checks passed and the misses below, each listed in `signoff/pending` (ru
 | hold at FF | met | -5.1 ps on 37 endpoints, both modes, extracted | signoff-1 |
 | issue rate, sustained workload | 100 per 100 cycles | 100 | signoff-1 (`+test=workload`) |
 | latency without contention | at most 9 cycles | 8 | signoff-1 (`+test=latency`) |
-| clock skew | at most 80 ps | 76.9 ps at SS on extracted routes, macro pins with their insertion; 76.9 ps in sign-off | route-1, signoff-1 |
+| clock skew | at most 80 ps | 76.9 ps at SS on extracted routes, macro pins with their insertion, as in sign-off | route-1, signoff-1 |
 | insertion delay | at most 350 ps | 335.6 ps at SS on extracted routes, macro pins with their insertion (370.6 ps on global-route estimates) | route-1 |
 | hold buffers | under 10% of cell area | 3.10% | route-1 |
 | starting utilization | 52% | 52.0% (core 217.57 x 261.09 um) | route-1 |
