@@ -21,7 +21,7 @@ overflow                               0               0
 setup WNS at SS                        -6.8 ps         -15.2 ps
 setup endpoints failing                3               2
 hold WNS at FF                         -10.2 ps        met
-slew, capacitance, fanout violations   126             0
+slew, capacitance, fanout violations   70              0
 skew / insertion at SS                 76.4 / 370.6    76.4 / 370.6
 hold buffers                           3.09%           3.10%
 SLVT share                             1.5%            2.41%
