@@ -33,7 +33,7 @@ The SLVT share of cts-4 was counted before the last repair, and route-1 counts e
 Detailed route
 --------------
 
-Detailed routing took 113 minutes on 8 threads and 26.5 GB. It reached 9 markers at its 12th iteration and kept them
+Detailed routing took 113 minutes on 8 threads and 26.5 GB. It reached 9 markers at its 17th iteration and kept them
 to the 64th. Each of the nine lies at the ``rd_out[0]`` pin of a macro that stands on another one: the floorplan stacks
 the pairs with no gap, and that pin lies 48 nm above the edge, within M4 spacing of the lower macro's obstruction.
 
