@@ -101,8 +101,10 @@ path runs from ``temporal/history/slot_valid[0]`` through an OR4 into two BUFx2 
 repair has room in sizing alone. The hold misses are macro inputs, led by the ``ce_in`` pin of a stride macro, where the
 5 ps margin of the global route stage was spent. A repair stage on the extracted routes (``flow/eco.tcl``) repaired
 both on its own estimates, with 70 resized cells, 23 buffers and 306 hold buffers, and unrouted the 3,322 nets that the
-changes touched. Its incremental global route then took about 35 minutes on one thread, and the run was stopped just
-as its detailed routing began, so the stage has no result yet and is not in the chain to the GDS.
+changes touched. Its incremental global route then took about 35 minutes on one thread. The first run of the stage
+was stopped by mistake as its detailed routing began. In the second, the router counted 812,323 violations halfway
+through its first iteration, against 19,151 for the whole first route, so it was not keeping the routes of the
+untouched nets, and the run was stopped. The stage has no result and is not in the chain to the GDS.
 
 The DRC markers lie in the power grid. pdngen joins the 0.12 um M5 straps to the 1.6 um M8 straps through via stacks
 whose M6 pads are as wide as the M8 strap, and whose M7 pads do not enclose the V7 cuts. M7 straps between them, of
