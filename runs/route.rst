@@ -107,9 +107,24 @@ through its first iteration, against 19,151 for the whole first route, so it was
 untouched nets, and the run was stopped. The stage has no result and is not in the chain to the GDS.
 
 The DRC markers lie in the power grid. pdngen joins the 0.12 um M5 straps to the 1.6 um M8 straps through via stacks
-whose M6 pads are as wide as the M8 strap, and whose M7 pads do not enclose the V7 cuts. M7 straps between them, of
-about 0.5 um, bound both pads and add a layer of low resistance near the north edge, where the VSS drop peaks between
-the stride macros.
+whose M6 pads are as wide as the M8 strap, and whose M7 pads do not enclose the V7 cuts. Run pdn-1 tried a grid with
+M6 straps (0.288 um) and M7 straps (0.544 um), both at a 10.8 um pitch, between M5 and M8. The grid alone was streamed
+from the floorplan and checked with the platform deck's rules for M5 to M9, run directly in KLayout, against the same
+stream of the present grid:
+
+===============  ===========  =====
+rule             present      pdn-1
+===============  ===========  =====
+M6.W.2           1,066        0
+V5.M6.AUX.2      20           2
+V6.M7.AUX.2      0            28
+V7.M8.AUX.2      21           147
+V4.M5.AUX.2      3            3
+===============  ===========  =====
+
+The AUX.2 rules are among those that stock blocks break. V7.M7.EN.1 did not show in either stream, nor in the same
+rules run on the whole GDS of route-1, so these runs cannot say whether pdn-1 removes it. The new straps also add a
+layer of low resistance near the north edge, where the VSS drop peaks between the stride macros.
 
 The rtl check compares the final netlist with the RTL from matching start states. Synthesis removed registers that
 only ever hold a constant (bit 1 of each set member's hint, the engine-order bits of its key, the engine number of
