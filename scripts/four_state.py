@@ -82,14 +82,7 @@ def main():
     start = time.monotonic()
     failures = []
     try:
-        Path(args.out).mkdir(parents=True, exist_ok=True)
-        netlist = gate_sim.read_netlist(args.netlist)
-        masters = {master for master, _ in netlist.instances.values()}
-        macro_files, outputs = gate_sim.macro_models(args.macros, masters)
-        cell_files, _, unknown = gate_sim.cell_library(gate_sim.flow_home(), Path(args.out) / "cells",
-                                                       masters - set(outputs))
-        if unknown:
-            raise gate_sim.CheckError(f"no cell model for {', '.join(unknown)}")
+        netlist, cell_files, macro_files, _ = gate_sim.load(args.netlist, args.macros, args.out)
         results = simulate(args, cell_files, macro_files)
         failures += judge(netlist, results)
     except gate_sim.CheckError as error:

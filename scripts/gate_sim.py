@@ -295,3 +295,15 @@ def compile_bench(sources, top, output, log, timeout, includes=()):
 
 def flow_home():
     return os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+
+
+def load(netlist_path, macro_dir, out_dir):
+    Path(out_dir).mkdir(parents=True, exist_ok=True)
+    netlist = read_netlist(netlist_path)
+    masters = {master for master, _ in netlist.instances.values()}
+    macro_files, outputs = macro_models(macro_dir, masters)
+    cell_files, cell_outputs, unknown = cell_library(flow_home(), Path(out_dir) / "cells", masters - set(outputs))
+    if unknown:
+        raise CheckError(f"no cell model for {', '.join(unknown)}")
+    outputs.update(cell_outputs)
+    return netlist, cell_files, macro_files, outputs

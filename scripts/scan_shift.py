@@ -256,15 +256,7 @@ def main():
     start = time.monotonic()
     failures = []
     try:
-        Path(args.out).mkdir(parents=True, exist_ok=True)
-        netlist = gate_sim.read_netlist(args.netlist)
-        masters = {master for master, _ in netlist.instances.values()}
-        macro_files, outputs = gate_sim.macro_models(args.macros, masters)
-        cell_files, cell_outputs, unknown = gate_sim.cell_library(gate_sim.flow_home(), Path(args.out) / "cells",
-                                                                  masters - set(outputs))
-        if unknown:
-            raise gate_sim.CheckError(f"no cell model for {', '.join(unknown)}")
-        outputs.update(cell_outputs)
+        netlist, cell_files, macro_files, outputs = gate_sim.load(args.netlist, args.macros, args.out)
         connectivity = gate_sim.Connectivity(netlist, outputs)
         chains, failures = trace(netlist, connectivity)
         if chains:
