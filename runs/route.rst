@@ -127,8 +127,8 @@ rules run on the whole GDS of route-1, so these runs cannot say whether pdn-1 re
 layer of low resistance near the north edge, where the VSS drop peaks between the stride macros.
 
 The rtl check compares the final netlist with the RTL from matching start states. Synthesis removed registers that
-only ever hold a constant (bit 1 of each set member's hint, the engine-order bits of its key, the engine number of
-usefulness bank 0). Their RTL copies then start free, and 735 registers downstream, the issued filter's addresses
+hold a constant or feed nothing (bit 1 of each set member's hint and the engine-order bits of its key in the arbiter,
+and the engine register of usefulness bank 0). Their RTL copies then start free, and 735 registers downstream, the issued filter's addresses
 among them, do not match. Equivalence with the synthesized netlist passes, as do the gate-level bench runs. The RTL
 will drop those constant bits from its registers.
 
