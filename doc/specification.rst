@@ -401,8 +401,9 @@ The west half holds the access input and the stream trackers at mid-height behin
 the north-west, the spatial banks to the south-west, and the two shadow-tag macros beside the arbiter near the south edge.
 The ring node sits at the north edge west of the keep-out. The south pins sit in the frontage west of the history macros.
 
-Signals use M1 to M7. The grid has M1 and M2 rails, M5 straps that also reach the macros' M4 supply pins, and M8 and M9
-straps that carry power alone and hold the supply pins.
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 straps that also reach the macros' M4 supply pins, M6 and M7
+straps between them and the upper grid, and M8 and M9 straps that carry power alone and hold the supply pins. The power
+section gives its sizes.
 
 Clocking
 --------
@@ -421,6 +422,49 @@ Power
 
 Static IR analysis adds 3 mW for each ``fakeram7_2048x39`` and 1.5 mW for every other macro to the workload's cell power,
 and the drop must stay within 2% on each rail.
+
+The grid is sized for 1.6% on each rail, which leaves a quarter of the limit for error in the macro powers. On the
+workload of run signoff-5 the block draws 99.8 mW, or 143 mA a rail at 0.7 V. The macros take 71.8 mW of it, their views'
+power with the allowance above, and the cells 28.0 mW. The small macros are the densest loads: a ``fakeram7_128x64``
+draws 3.8 mW over 361 um2, thirteen times the cells' average of 0.81 mW per 1,000 um2.
+
+A macro is fed from its M4 pin strips through the M5 straps that cross it, so the M5 run between an M6 strap and a
+macro pin sets most of the drop. M5 straps are 0.12 um wide, about 3.9 ohm for each micron at 0.463 ohm a square.
+
+================  ============  ============  ==========================================================
+layer             width (um)    pitch (um)    placement
+================  ============  ============  ==========================================================
+M1, M2            0.018         0.54          cell rails
+M5                0.12          5.4           every 5.4 um from 0.3 um inside the west core edge
+M6                0.288         5.4           from 0.3 um inside the south edge, so a pair lies on each edge
+M7                0.544         10.8          from 2.0 um inside the west edge
+M8                1.6           10.2          25 pitches between pairs 0.5 um inside the south and north edges
+M9                1.6           10.08         21 pitches between pairs 0.5 um inside the west and east edges
+================  ============  ============  ==========================================================
+
+Each edge of every macro column then has a VDD and a VSS strap on M9 within 4.2 um of it. Pairs are spaced by their
+width on M8 and M9, and by 0.096 and 0.192 um on M6 and M7. The cut pitch of the via arrays is 0.078 um from M6 to M7
+and 0.114 um from M8 to M9, as the rule deck's via spacing needs.
+
+The earlier grid (route-2) had M6 at a pitch of 10.8 um and M8 and M9 at 20 um from 4 um inside the core, which left
+the top 10 um of the core without M6 or M8. The stride macros in the north-west corner were fed over 10 um of M5 alone,
+and sign-off read 2.44% on VDD and 2.26% on VSS there (run signoff-5). Setting a layer group's resistance near zero in
+OpenROAD's grid analysis of route-2's layout, with the same instance powers and the M9 straps as sources, showed where the
+drop sat, and the same analysis with the new grid on that layout gave the expected drop (runs ir-trial-0 and ir-trial-2).
+
+=====================================  ===============  ===============
+VDD drop, worst instance               route-2 grid     new grid
+=====================================  ===============  ===============
+whole grid                             2.44%            1.00%
+removed with M1, M2 and V1 ideal       0.02%            0.23%
+removed with M4 and V2 to V4 ideal     0.68%            0.18%
+removed with M5 and V5 ideal           1.39%            0.11%
+removed with M6, M7, V6 and V7 ideal   1.20%            0.12%
+removed with M8 and V8 ideal           0.36%            0.02%
+=====================================  ===============  ===============
+
+The same analysis gave 1.05% on VSS with the new grid. The worst point moved from the stride macros to a clock buffer in
+the channel between the first two history macros, where the rails and their vias now take the largest share.
 
 Details that fix the cycle
 --------------------------

@@ -12,13 +12,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# M6 and M7 straps carry the current between M5 and M8. Without them each via stack from M5 to M8 left an
-# M6 pad as wide as the M8 strap, which broke M6.W.2 at 243 places, and the VSS drop reached 2.39% (run
-# signoff-1). The streamed trial grid pdn-1 had no M6.W.2 marker.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+
+# The upper grid follows route-2's drop map (specification, power grid section). M6 runs at the pitch of M5,
+# and M6, M8 and M9 start just inside the core, so that a pair of straps lies along each core edge and over
+# both edges of every macro column. Route-2 had no M6 or M8 in the top 10 um of the core, and fed the
+# stride macros there over M5 alone. Without M6 and M7 straps each via stack from M5 to M8 leaves an M6
+# pad that breaks M6.W.2.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.2 -offset 0.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.08 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -98,3 +98,9 @@ min = 100
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 9
+
+# outline fixed at RTL freeze: die 221.886 x 265.41 um, from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 58890
+max = 58891
