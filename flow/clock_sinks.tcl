@@ -37,3 +37,125 @@ proc sink_latencies {clock} {
     }
     return $sinks
 }
+
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+# register and macro clock pins, from the database
+proc clock_sink_pins {block} {
+    set sinks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set pin [$inst findITerm clk]
+        } elseif {[is_register $inst]} {
+            set pin [$inst findITerm CLK]
+        } else {
+            continue
+        }
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+# A net is a leaf when none of its loads but the sinks drives a net of its own. The builder's dummy loads
+# drive nothing.
+proc tree_loads {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [is_register $inst]} continue
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend cells [$iterm getInst]
+        }
+    }
+    return $cells
+}
+
+# leaf nets below a net, through buffers only, so that no sink changes gate or polarity
+proc leaves_below {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set cells [tree_loads $current]
+        if {![llength $cells]} {
+            lappend leaves $current
+            continue
+        }
+        foreach cell $cells {
+            if {[string match BUF* [[$cell getMaster] getName]]} {
+                lappend queue [[$cell getFirstOutput] getNet]
+            }
+        }
+    }
+    return $leaves
+}
+
+# the net at the top of the buffers above a net
+proc tree_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Hangs every register clock pin that the builder left above the leaves on the nearest leaf of its tree,
+# if that is within a leaf cluster's reach, else on a buffer of its own beside it. The core reset
+# synchronizer's first stage stands by its port, 120 um from the nearest leaf of route-2's tree.
+proc lower_sinks {block reach buffer_master} {
+    set micron [$block getDbUnitsPerMicron]
+    set index 0
+    foreach pin [clock_sink_pins $block] {
+        set net [$pin getNet]
+        if {![llength [tree_loads $net]] || [[[$pin getInst] getMaster] isBlock]} continue
+        lassign [$pin getAvgXY] -> x y
+        set best {}
+        foreach leaf [leaves_below [tree_root $net]] {
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
+            set distance [expr {hypot($driver_x - $x, $driver_y - $y) / $micron}]
+            if {![llength $best] || $distance < [lindex $best 1]} {
+                set best [list $leaf $distance]
+            }
+        }
+        lassign $best leaf distance
+        $pin disconnect
+        if {[llength $best] && $distance <= $reach} {
+            $pin connect $leaf
+            puts [format "%-44s from %-32s to %-32s %5.1f um" [[$pin getInst] getName] [$net getName] [$leaf getName] $distance]
+            continue
+        }
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_sink_$index]
+        set output [odb::dbNet_create $block clknet_sink_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $pin connect $output
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        incr index
+        puts [format "%-44s from %-32s on a buffer of its own" [[$pin getInst] getName] [$net getName]]
+    }
+}
+
+# Stops when any register or macro clock pin hangs on a net that also feeds the tree.
+proc check_leaf_sinks {block} {
+    set above {}
+    foreach pin [clock_sink_pins $block] {
+        if {[llength [tree_loads [$pin getNet]]]} {
+            lappend above "[[$pin getInst] getName] on [[$pin getNet] getName]"
+        }
+    }
+    if {[llength $above]} {
+        error "FAIL [llength $above] clock sinks hang above the leaves: [join [lrange $above 0 9] {, }]"
+    }
+    puts "every register and macro clock pin hangs on a leaf net"
+}

@@ -48,6 +48,12 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
     -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 -repair_clock_nets
 
+# registers left above the leaves
+# The builder leaves a few registers far from any cluster on a net that also drives leaf buffers (the
+# core reset synchronizer on route-2, at 140 ps of slew). Each goes onto a leaf net, and the stage stops if
+# any register or macro clock pin still hangs above the leaves once the macros are on the tree.
+lower_sinks $block 30.0 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+
 # macro clock pins onto the tree
 # A macro clock pin loads 25 fF, as much as fifty flops, and slowed every flop on a leaf net it was hung on.
 # Each macro therefore gets a buffer of its own beside its pin, fed from the net above one of the four leaf
@@ -152,6 +158,7 @@ dict for {name root} $macro_nets {
     puts [format "%-42s from %-40s %5.1f um, about %5.1f ps with insertion" $name [$net getName] $distance $arrival]
 }
 global_connect
+check_leaf_sinks $block
 
 # port budgets against the built tree
 set ::clock_tree_built 1
@@ -172,7 +179,7 @@ repair_timing -setup -setup_margin 20 -max_utilization 75
 unset_case_analysis [get_ports scan_en]
 
 # Hold is repaired with scan_en free, so that shift paths get their buffers too. The fast corner binds.
-repair_timing -hold -hold_margin 10 -max_utilization 80
+repair_timing -hold -hold_margin 5 -max_utilization 80
 
 # detailed placement
 detailed_placement

@@ -35,7 +35,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -max_utilization 80
+repair_timing -setup -setup_margin $setup_margin -max_utilization 80 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 global_route -start_incremental
@@ -48,9 +48,16 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -max_utilization 80
+repair_timing -setup -setup_margin $setup_margin -max_utilization 80 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+
+# On route-3, setup repair in the second round left 14 pins over the slew limit, worst 457 ps at
+# temporal/_1359_/A, whose AO21x1 drove bank_read_data[119] 56 um across the temporal macros without a
+# buffer. Setup repair keeps the buffers that repair_design placed, and a last electrical repair follows the
+# last timing repair.
+estimate_parasitics -global_routing
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental
 detailed_placement
 file delete $build/congestion.rpt
