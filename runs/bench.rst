@@ -41,3 +41,77 @@ Survivors that remain, besides the proved one above, with the reason each is not
   the one that passes 256 with a level that the bit would change.
 * The promotion term of an engine that no test bars while below level 3 (control draw), and the history ring's
   ``busy`` term of its clock-gate enable, which matters only when the gate would otherwise close with appends waiting.
+
+Run bench-4
+-----------
+
+Run bench-4 is the same command with 4 jobs and its own output folder (``--out build/signoff/bench_helper``), on the
+RTL of the freeze. It answers four of the five survivors of signoff-5 with new checks. Each check was first seen to
+fail on the mutation applied by hand to a copy of the RTL outside the repository, and passes on the RTL.
+
+==========================  ==================  ==================
+figure                      bench-3             bench-4
+==========================  ==================  ==================
+mutants caught (all)        26 of 30            29 of 30
+mutants caught (control)    18 of 20            19 of 20
+lines covered               99.8%               99.8% (865 of 867)
+branches covered            99.7%               99.7% (296 of 297)
+issue rate, workload        100 per 100 cycles  100 per 100 cycles
+latency without contention  8 cycles            8 cycles
+cycles of all eleven runs   120,586             128,787
+==========================  ==================  ==================
+
+The command took 5.4 minutes on 4 jobs, and its report ends the mutant check at 320 s, against 298 s in the report of
+bench-3, which ran with the jobs of ``make bench``. Only the dueling run is longer (16,866 to 25,067 cycles, 0.24 s),
+and its watchdog was raised from 20,000 to 28,000 cycles.
+
+The new checks are these.
+
+* The dueling run sets ``MIN_LEVEL`` of contention level 3 to 3 and raises the occupancy for the last 200 cycles of
+  its second epoch. At that edge stride falls from level 3 to 0 and spatial stays at 2, so in the next cycle the keys
+  carry the new levels while the mask still bars spatial and not stride. One record then brings line 19 in stride slot
+  0 and in spatial slot 4, which has the higher key. The masked spatial slot must still remove the stride duplicate,
+  so stride requests line 25 alone. A guard reads the model and fails if the setup is not in place in that cycle. On
+  mutant 1 the run fails with ``request 03c000b53/0/3, model 03c000b59/0/3 at edge 8222``.
+* The ring reset run reads ``STATUS`` with the header in the first cycle after a ring reset, before the first counter
+  copy can land, and expects the reset value 8000_0000. On mutant 20 it fails with ``STATUS reads 00000000 in the
+  first cycle after a ring reset``.
+* The dueling run adds an epoch of temporal misses alone, in laps of 40 sampled lines that the shadow tags hold and 10
+  lines of one sampled set that they cannot hold. Only the prefetches of the 10 are used. The model's count is read
+  before the edge, and the run fails unless it passed 256 (it reaches 292 samples, 58 used, so level 0). Mutant 25 keeps
+  36 samples and measures level 3, and the run fails with ``register 08 reads 003fffca, model 003fff0a``.
+* A last epoch of the dueling run is barred whole at contention level 3, with fewer than 8 samples for every engine.
+  Every engine must rise one level (stride and stream 2 to 3, spatial and temporal 0 to 1). On mutant 90 the run fails
+  with ``engine 1 at level 2 after a whole epoch barred at level 2``.
+
+Two mutants were read wrongly at first. The label of mutant 1 names the term, but the mutated cell serves the pair of
+slot 0 and slot 4 alone, and mutant 20 is named after the crossing's port of the shared ``ring_reset`` net, while the
+mutated cell is the reset of the ring-side stale bit in ``counter_snapshot``. Checks aimed at the wider readings (a
+stream slot beside a masked spatial slot, and a long ring reset that must leave the core copy alone) caught the
+hand-made mutants, but both drawn mutants survived the first run of this command. The mutated netlist
+(``mutants/mutated.v``) shows the cell of each mutant, and both checks were replaced by the ones above.
+
+Survivors of signoff-5 and what each came to:
+
+=========================================  =====================================================================
+survivor                                   outcome in bench-4
+=========================================  =====================================================================
+1, stage-7 duplicate compare               caught by the masked duplicate of the dueling run
+20, ring reset of the stale bit            caught by the ``STATUS`` read after a ring reset
+25, bit 8 of the temporal issued count     caught by the temporal epoch of the dueling run
+90, promotion of the stream engine         caught by the barred epoch of the dueling run
+106, ``busy`` term of the history gate     still a miss, see below
+=========================================  =====================================================================
+
+Mutant 23 (the engine-order constant in the winner compare) still survives. It stands as bench-3 records it, proved
+equal by ``equiv_simple``, and that proof was not run again here.
+
+Mutant 106 is not caught, and its equivalence is not proved. The busy term is not redundant. The temporal engine was
+modelled with its gate as an enable on every gated flop, its eight macros cut so that their read data is free, every
+input free (reset included) and a start from zeros. In that model abc ``pdr`` finds an 11-cycle trace in which busy
+is the only term of the enable that is high, with one append waiting. It also proved that whenever every other term is
+low, no two waiting appends share a bank. An append left waiting is then written in the first cycle after the gate
+opens again, before any history read can reach its bank, and no difference was found at the ports. That argument was
+not checked by a tool. A product of the original and mutated engines, with shared index read data and one history
+position followed exactly, was left undecided by ``pdr`` after 1,400 s, and a product of the control outputs alone
+was left undecided by ``pdr`` after 2,300 s and by ``dprove`` after 2,327 s.

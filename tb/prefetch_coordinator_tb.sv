@@ -908,15 +908,18 @@ module prefetch_coordinator_tb;
             ring_rst_n = 1'b1;
             ring_beat(1'b0, 1'b0, 16'h0);
             ring_received.delete();
+            // STATUS is served before the first counter copy lands, so it reads its reset value, stale alone
             if (round == 1) begin
-                ring_beat(1'b1, 1'b1, {READ, 6'd0, THRESHOLDS});
+                ring_beat(1'b1, 1'b1, {READ, 6'd0, STATUS});
                 ring_beat(1'b1, 1'b0, 16'h1234);
                 ring_beat(1'b1, 1'b0, 16'h5678);
                 ring_beat(1'b0, 1'b0, 16'h0);
                 ring_wait_beats(3);
-                if (ring_received[0][15:0] != {READ_DONE, 6'd0, THRESHOLDS}
-                        || {ring_received[1][15:0], ring_received[2][15:0]} != DEFAULTS[1])
+                if (ring_received[0][15:0] != {READ_DONE, 6'd0, STATUS})
                     fail("header in the first cycle after a ring reset not served");
+                if ({ring_received[1][15:0], ring_received[2][15:0]} != 32'h8000_0000)
+                    fail($sformatf("STATUS reads %h in the first cycle after a ring reset",
+                                   {ring_received[1][15:0], ring_received[2][15:0]}));
             end
             else begin
                 ring_beat(1'b1, 1'b0, 16'h00fc);
@@ -1209,13 +1212,14 @@ module prefetch_coordinator_tb;
             fail($sformatf("temporal engine with no prefetch used measured at level %0d",
                            level_of(counters[0], TEMPORAL)));
 
-        // hint level 3 puts every engine below 3 under the dueling rule
-        configure(32'h0000_03ff, DEFAULTS[1], DEFAULTS[2], DEFAULTS[3]);
+        // hint level 3 puts every engine below 3 under the dueling rule, and contention level 3 bars them
+        configure(32'h0000_03ff, DEFAULTS[1], DEFAULTS[2], 32'h0000_00d0);
         status = counters[0];
         push_selector(0, 160, selector);
         hint_traffic(status);
         push_selector(1, selector - 512 + 160, selector);
         hint_traffic(status);
+        masked_duplicate(epoch_end(2));
 
         // both ends saturate
         push_selector(1, selector + 20, selector);
@@ -1230,6 +1234,86 @@ module prefetch_coordinator_tb;
         if (level_of(counters[0], STRIDE) != 2)
             fail($sformatf("stride engine with 3 of 5 prefetches used measured at level %0d",
                            level_of(counters[0], STRIDE)));
+
+        // temporal alone past 256 samples in one epoch, with level 3 contention barring every engine below 3
+        configure(32'h0000_02f8, DEFAULTS[1], DEFAULTS[2], 32'h0000_00c0);
+        temporal_samples(epoch_end(5) - 100);
+        until_edge(epoch_end(5) - 20);
+        if (model.issued_samples[TEMPORAL] < 12'd256)
+            fail($sformatf("temporal engine reached only %0d samples in the epoch",
+                           model.issued_samples[TEMPORAL]));
+        $display("temporal engine at %0d samples, %0d used", model.issued_samples[TEMPORAL],
+                 model.useful_samples[TEMPORAL]);
+
+        // then a whole epoch barred with fewer than 8 samples, in which every engine rises one level
+        dq_occupancy = 6'd60;
+        until_edge(epoch_end(5) + 40);
+        check_counters(1);
+        status = counters[0];
+        until_edge(epoch_end(6) + 40);
+        check_counters(1);
+        for (int engine = 0; engine < 4; engine++)
+            if (level_of(counters[0], engine) != (level_of(status, engine) == 3 ? 3 : level_of(status, engine) + 1))
+                fail($sformatf("engine %0d at level %0d after a whole epoch barred at level %0d", engine,
+                               level_of(counters[0], engine), level_of(status, engine)));
+    endtask
+
+    // Laps of 40 sampled lines, at most two to a set, and 10 lines of one sampled set, which its 8 ways cannot
+    // hold. Each record issues the line two ahead of it. Only the prefetches of the 10 find their line evicted
+    // when they are inserted, so they alone are used.
+    task automatic temporal_samples(longint last_edge);
+        logic [33:0] lap [50];
+
+        for (int i = 0; i < 50; i++)
+            lap[i] = i % 5 == 4 ? line_address(22'h0_d000 + 22'(32 * (i / 5)), 32)
+                                : line_address(22'h0_c000 + 22'(i - i / 5), 0);
+        while (edge_count < last_edge)
+            for (int i = 0; i < 50 && edge_count < last_edge; i++) begin
+                send(lap[i], 6'd14);
+                idle(9);
+            end
+    endtask
+
+    // In the cycle after an epoch edge the keys carry the new levels while the mask still holds the old ones. At
+    // the second edge of this run stride falls from level 3 to 0 and spatial stays at 2. Under level 3 contention,
+    // which bars engines below 3, one record brings line 19 in stride slot 0 and in the barred spatial slot 4 into
+    // that cycle. The masked spatial slot still removes the stride duplicate, so stride requests line 25 alone.
+    task automatic masked_duplicate(longint edge_number);
+        logic [21:0] page = 22'h3_c000;
+        logic [33:0] lines [$];
+
+        if (edge_count > edge_number - 200)
+            fail("no room for the masked duplicate before the epoch edge");
+        until_edge(edge_number - 200);
+        dq_occupancy = 6'd60;
+
+        // a footprint of 22 lines with 14 to 18 clear, in steps of 5 or more that the stream engine cannot
+        // follow, each from its own requester so that the stride engine learns nothing
+        for (int group = 0; group < 5; group++)
+            for (int line = group; line < 32; line += 5)
+                if (line > 1 && !(line inside {6, 7, [13:18]})) begin
+                    send(line_address(page, line), 6'(32 + line), 1'b1);
+                    idle(2);
+                end
+
+        // stride 6 from line 1, so line 13 proposes 19 and 25 at confidence 1
+        taken.delete();
+        until_edge(edge_number - 19);
+        send(line_address(page, 1), 6'd20, 1'b1);
+        until_edge(edge_number - 12);
+        send(line_address(page, 7), 6'd20, 1'b1);
+        until_edge(edge_number - 5);
+        send(line_address(page, 13), 6'd20, 1'b1);
+        while (edge_count < edge_number)
+            idle(1);
+        if (!(model.engine_mask[SPATIAL] && !model.engine_mask[STRIDE]
+                && model.accuracy[SPATIAL] > model.accuracy[STRIDE]
+                && model.slots[0].valid && model.slots[4].valid && model.slots[0].line == model.slots[4].line))
+            fail("masked spatial duplicate not set up in the cycle after the epoch edge");
+        dq_occupancy = 6'd0;
+        idle(30);
+        lines = '{line_address(page, 25)};
+        expect_takes("stride beside a masked spatial duplicate", lines, STRIDE);
     endtask
 
     // pages walked up predict line 48 in shadow bank 1, pages walked down line 0 in bank 0
@@ -1826,7 +1910,7 @@ module prefetch_coordinator_tb;
         case (test)
             "throttle": budget_cycles = 36000;
             "tables": budget_cycles = 24000;
-            "dueling": budget_cycles = 20000;
+            "dueling": budget_cycles = 28000;
             "random": budget_cycles = 40000;
             default: budget_cycles = 12000;
         endcase
