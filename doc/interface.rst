@@ -68,8 +68,8 @@ Register ring
 
 A packet is three beats of 16 bits: a header (``ring_in_first`` = 1) and then the upper and lower halves of the data.
 Beats of one packet may be separated by cycles with ``ring_in_valid`` low. A node delays every beat that it forwards by
-two edges of ``ring_clk``. While ``ring_out_valid`` is low, ``ring_out_first`` and ``ring_out_data`` hold their last
-values.
+two edges of ``ring_clk``. While ``ring_out_valid`` is low, ``ring_out_first`` is low and ``ring_out_data`` holds its last
+value.
 
 ==========  ====================================================
 header bit  meaning
@@ -120,32 +120,67 @@ registers read as their reset values until the next copy.
 Where requests meet
 -------------------
 
-===============================================  ==========================================================================
-case                                             outcome
-===============================================  ==========================================================================
-two engines propose one line for one record      one request, from the slot with the higher rank key; the other slot is
-                                                 dropped in stage 7
-one engine proposes one line in both slots       one request, from the lower slot
-a candidate equals the line issued in the        dropped in stage 8, though the filter did not yet hold the line in stage 7
-previous cycle
-a candidate equals a line in the filter          dropped in stage 7
-a candidate set arrives while one is held        the new set replaces the held set, if the new set has any survivor
-a read and a write on one table row              the read takes the pending write's data (forwarded), and the table
-                                                 behaves as if the accesses were applied in arrival order
-reads and writes of different rows in one bank   the read is served and the write parked; when a second write to a
-                                                 different row finds the parked write, the read of that cycle is refused
-                                                 and counted in CONFLICTS
-a history read and pending appends               reads of a buffered position take the buffered line; when the append
-                                                 buffer is full the history read is refused and counted
-a sampled demand access and an insertion in      the demand access goes first; the insertion waits in its queue; if both
-one shadow bank                                  name one line, the demand access inserts it and the insertion then finds
-                                                 it present (one issued sample, no change)
-a ring read during a core reset                  returns the last snapshot copied, with ``STATUS.stale`` = 1 once the
-                                                 core's reset has reached the snapshot
-a ring write during a core reset                 is taken by the ring domain and reaches the core after the reset
-an access in the first cycle after a core reset  taken; the stream engine trains at once, the table engines once their
-                                                 sweeps end
-a ring beat in the first cycle after a ring      taken if it is a header; otherwise dropped until the next header
-reset
-``pf_ready`` toggling                            every request is taken exactly once, in order, and holds while not ready
-===============================================  ==========================================================================
+Core reset and ring reset are counted as in the access port, with edge k the first edge of the domain's clock that samples
+its reset pin high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two engines propose one line for one record
+     - One request, from the slot with the higher rank key. The other slot is dropped in stage 7. If the throttle masks
+       the engine with the higher key, the line is not issued for that record at all.
+   * - one engine proposes one line in both slots
+     - One request, from the lower slot.
+   * - a candidate equals the line issued in the previous cycle
+     - Dropped in stage 8, though the filter did not yet hold the line in stage 7.
+   * - a candidate equals a line in the filter
+     - Dropped in stage 7.
+   * - a candidate set arrives while one is held
+     - The new set replaces the held set if the new set has any survivor, and the held set is discarded. Otherwise the
+       held set stays.
+   * - an engine is disabled while its candidates are in the pipeline
+     - Its candidates that are not yet picked are dropped from the cycle in which the core's copy of ``CONTROL``
+       changes. A request that was already picked is still offered and taken.
+   * - a read and a write on one table row
+     - The read takes the pending write's data (forwarded), and the table behaves as if the accesses were applied in
+       arrival order.
+   * - reads and writes of different rows in one bank
+     - The read is served and the write parked. When a second write to a different row finds the parked write, the read
+       of that cycle is refused. A refused record trains and proposes nothing in that engine and is counted in
+       ``CONFLICTS``, and a refused temporal index read also leaves the miss unrecorded.
+   * - a history read and pending appends
+     - Reads of a buffered position take the buffered line. When the append buffer is full the history read is refused
+       and counted, and the miss is still recorded.
+   * - a sampled demand access and an insertion in one shadow bank
+     - The demand access goes first and the insertion waits in its queue. If both name one line, the demand access
+       inserts it and the insertion then finds it present (one issued sample, no change). A refused demand lookup in a
+       shadow bank is lost, a refused insertion stays at the queue head, and neither is counted in ``CONFLICTS``.
+   * - an issued request of a sampled set finds the insertion queue full (four entries)
+     - The insertion is dropped, even if the head leaves at that edge, and its engine is not charged with an issued
+       sample.
+   * - two ring writes within one transfer of the configuration crossing
+     - The core takes whole copies of the four read-write registers in write order. It can skip a value that a later
+       write replaced, but never takes a later write without the earlier ones.
+   * - a ring read of a read-write register after a write to it
+     - Returns the written value at once, while the core may still work with the old value for up to 8 ring cycles plus
+       4 core cycles.
+   * - a counter copy arriving between the two data beats of a ring read
+     - Both halves come from the copy in place when the upper data beat arrived.
+   * - a ring read during a core reset
+     - Returns the last snapshot copied, with ``STATUS.stale`` = 1 once the core's reset has reached the snapshot.
+   * - a ring write during a core reset
+     - Taken by the ring domain, and reaches the core after the reset. After every core reset the core works with the
+       reset values of all read-write registers until the next transfer, at most 8 ring cycles plus 4 core cycles later.
+   * - an access sampled at edge k + 2 of a core reset
+     - Taken and counted in ``ACCESSES``, and the stream engine trains on it. The stride, spatial and temporal engines
+       ignore records until their sweeps end (128, 256 and 256 cycles), and the usefulness tracker ignores sampled
+       demand records for 64 cycles. Records are not held back for them.
+   * - ring beats around a ring reset
+     - Beats sampled up to edge k + 1, and beats inside the node at reset, are lost, so their packets come back
+       incomplete or not at all. From edge k + 2 the node frames from the first beat with ``ring_in_first`` set and
+       drops the beats before it.
+   * - ``pf_ready`` toggling
+     - Every request is taken exactly once, in order, and holds while not ready.
