@@ -28,7 +28,7 @@ define stamp
 endef
 
 .PHONY: views synth floorplan pdn scan place cts route detail eco final ci-flow check-floorplan check-floorplan-bad clock-report \
-        clock-report-route clock-report-final clock-report-bad vt-mix vt-mix-bad early FORCE
+        clock-report-route clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad channel-cells channel-cells-bad early FORCE
 .DELETE_ON_ERROR:
 
 views: $(BUILD)/views.sum
@@ -133,15 +133,44 @@ clock-report-bad: $(BUILD)/cts.odb
 	! DATABASE=$(BUILD)/unclocked_history_bank.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/unclocked_history_bank.log 2>&1
 	grep -q "FAIL macro temporal/history/bank.* has no clock" $(BUILD)/unclocked_history_bank.log
 
-# hand-off views: abstract, netlist, parasitics, constraints and a timing model for each corner, with the GDS
+# The tree stage's check must stop on a register that hangs above the leaves, and name it.
+clock-leaves-bad: $(BUILD)/cts.odb
+	! DATABASE=$(BUILD)/cts.odb $(OPENROAD) tests/cases/sink_above_leaves.tcl > $(BUILD)/sink_above_leaves.log 2>&1
+	grep -q "FAIL 1 clock sinks hang above the leaves: .* on " $(BUILD)/sink_above_leaves.log
+
+# hand-off views: abstract, netlist, parasitics, constraints of each mode, a timing model for each corner,
+# the clock report and the GDS
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(BUILD)/final.gds
+HANDOFF_RUN ?= $(notdir $(BUILD))
+.PHONY: handoff check-views check-views-bad
+handoff: $(HANDOFF)/SHA256SUMS
+$(HANDOFF)/SHA256SUMS: $(BUILD)/final.gds flow/handoff.tcl flow/read_corner.tcl scripts/abstract_lef.py scripts/clock_summary.py \
+                       constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
 	VIEW=abstract $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff_abstract.log 2>&1
-	VIEW=parasitics $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff_parasitics.log 2>&1
-	VIEW=slow $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff_slow.log 2>&1
-	VIEW=fast $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff_fast.log 2>&1
+	$(PYTHON_EXE) scripts/abstract_lef.py --lef $(BUILD)/abstract_bloated.lef --gds $(BUILD)/final.gds \
+	    --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --keepout 20 --source $(BUILD)/final.odb \
+	    --out $(HANDOFF)/prefetch_coordinator.lef
+	for view in slow fast func shift; do \
+	    VIEW=$$view $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff_$$view.log 2>&1 || { tail $(BUILD)/handoff_$$view.log; exit 1; }; \
+	done
+	DATABASE=$(BUILD)/final.odb EXTRACTED=1 $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/handoff_clock.log 2>&1; \
+	    status=$$?; $(PYTHON_EXE) scripts/clock_summary.py $(BUILD)/handoff_clock.log $(HANDOFF)/clock_report.txt \
+	    --source $(BUILD)/final.odb --run $(HANDOFF_RUN) && exit $$status
 	cp $(BUILD)/final.gds $(HANDOFF)/prefetch_coordinator.gds
+	cd $(HANDOFF) && sha256sum prefetch_coordinator* clock_report.txt > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
+check-views: $(HANDOFF)/SHA256SUMS
+	python3 scripts/check_views.py --build $(BUILD) --handoff $(HANDOFF) --work $(BUILD)/check_views --threads $(NUM_CORES)
+
+# The check must reject an abstract with an obstruction in the keep-out, and say where.
+check-views-bad: $(HANDOFF)/SHA256SUMS
+	@mkdir -p $(BUILD)/check_views
+	python3 tests/cases/keepout_obstruction.py $(HANDOFF)/prefetch_coordinator.lef $(BUILD)/check_views/keepout_obstruction.lef
+	! python3 scripts/check_views.py --build $(BUILD) --handoff $(HANDOFF) --work $(BUILD)/check_views \
+	    --lef $(BUILD)/check_views/keepout_obstruction.lef > $(BUILD)/check_views/keepout_obstruction.log 2>&1
+	grep "^FAIL .*obstruction on M3 .* reaches into the keep-out" $(BUILD)/check_views/keepout_obstruction.log
 
 # layout picture of the final database, cells coloured by unit
 PYTHON_EXE ?= python3
@@ -162,6 +191,15 @@ vt-mix-bad: $(BUILD)/final.odb
 	! DATABASE=$(BUILD)/slvt_heavy.odb $(OPENROAD) scripts/vt_mix.tcl > $(BUILD)/slvt_heavy.log 2>&1
 	grep -q "FAIL SLVT takes" $(BUILD)/slvt_heavy.log
 
+channel-cells: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/channel_cells.tcl
+
+# The check must reject a layout with a spatial engine cell in a temporal channel.
+channel-cells-bad: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb OUTPUT=$(BUILD)/spatial_in_channel.odb $(OPENROAD) tests/cases/spatial_in_channel.tcl
+	! DATABASE=$(BUILD)/spatial_in_channel.odb $(OPENROAD) scripts/channel_cells.tcl > $(BUILD)/spatial_in_channel.log 2>&1
+	grep -q "FAIL 1 cells of other units in the temporal channels: spatial/" $(BUILD)/spatial_in_channel.log
+
 early: $(BUILD)/place.odb
 	signoff run signoff/prefetch_coordinator.toml --early $(BUILD)/place.odb
 
@@ -175,18 +213,23 @@ SIGNOFF_CONFIG := signoff/prefetch_coordinator.toml
 .PHONY: bench ci
 
 # the sources alone: lock, design description, testbench, coverage and mutants
+BENCH_JOBS ?= $(NUM_CORES)
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The whole level from the sources to GDS, the whole sign-off in both modes, and the project's own checks
 # on the final layout. Every check runs even when an earlier one fails.
-OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad vt-mix vt-mix-bad scan-shift \
-              scan-shift-bad four-state four-state-bad
+OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad \
+              channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/prefetch_coordinator; \
-	    status=$$?; $(MAKE) -k own-checks && exit $$status
+	    status=$$?; $(MAKE) -k own-checks handoff check-views check-views-bad && exit $$status
 
 # the test command of continuous integration
-ci: model bench ci-flow
+# The bench runs beside the flow to placement, on 6 threads against the flow's 8.
+.PHONY: ci-parts
+ci:
+	$(MAKE) -j 4 BENCH_JOBS=6 ci-parts
+ci-parts: model bench ci-flow

@@ -28,12 +28,19 @@ target                               what is checked                            
 ``clock-report-route``,              350 ps at each corner, macro pins with     macro left off the tree
 ``clock-report-final``               their internal insertion; hold buffers
                                      under 10% of cell area
+``cts`` (``flow/cts.tcl``)           every register and macro clock pin hangs   ``clock-leaves-bad``: a register
+                                     on a leaf net of the tree                  moved onto the net above its leaf
+``channel-cells``                    no cell of another unit in the temporal    ``channel-cells-bad``: a spatial
+                                     channels between the history macros        engine cell moved into a channel
 ``vt-mix``                           SLVT at most 25% of logic cells            ``vt-mix-bad``: every third cell
                                                                                 swapped to SLVT
 ``scan-shift``                       a shift through every chain on the final   ``scan-shift-bad``: one core chain
                                      netlist, every bit compared                cut in its middle
 ``four-state``                       no control output unknown after reset      ``four-state-bad``: the ``pf_valid``
                                                                                 flop no longer reset
+``eco`` (``flow/eco_apply.tcl``)     each swap keeps footprint and pin shapes,  ``eco-bad``: a swapped cell moved,
+                                     no net's wires change, every pin of a      a swap to another size, and a
+                                     swapped cell meets a wire of its net       swapped cell's net without wires
 ===================================  =========================================  ====================================
 
 The floorplan check also holds each index macro 0.5 to 2 um above its history macro. On the routed database of
@@ -42,11 +49,30 @@ route-1, whose stacked macros stand 8 nm apart, that rule fails, as it should.
 Repair stage guards
 ~~~~~~~~~~~~~~~~~~~
 
-The repair stage on the extracted routes (``flow/eco.tcl`` and ``flow/eco_apply.tcl``) swaps thresholds only. It
-stops when a cell was added, moved or removed, when a swap would change a cell's footprint or pin shapes, or when any
-net's wires differ from those that the router wrote. The wire guard stopped a version of the stage whose resizer
-moves rerouted 22 nets (run route-2); the earlier versions that it would have caught are described in
-``runs/route2.rst``. The guards were not tried on a crafted bad input.
+The repair stage on the extracted routes (``flow/eco.tcl`` and ``flow/eco_apply.tcl``) swaps thresholds only.
+``flow/eco.tcl`` stops when its swaps added, moved or removed a cell. The apply step stops when a swap would change a
+cell's footprint or pin shapes, when any net's wires differ after the swaps from those it read, or when a pin of a
+swapped cell meets no wire of its net. The last rule is needed because the apply step reads the router's database
+afresh and has nothing else to compare with. A swapped cell that meets none of its wires is reported as moved. The wire
+comparison stopped a version of the stage whose resizer moves rerouted 22 nets (run route-2), and the earlier versions
+that it would have caught are described in ``runs/route2.rst``.
+
+``make eco-bad`` runs the apply step on three altered copies of the routed database and swap list (``ROUTED_ODB`` and
+``ECO_SWAPS``, by default those of the build folder), and each copy must stop it with its own error. In the first, the
+first swapped cell is moved right by its own width. In the second, the first swap is sent to the next drive strength
+of the same cell whose width differs (BUFx2 to BUFx3 on route-2), which the footprint rule must refuse. In the third,
+the wire of the net driven by the first swapped cell is removed. The first and third cases passed the apply step until
+the pin rule was added, because the wire comparison only sees changes made by the swaps themselves. No input was found
+for which the swaps change a wire, so that comparison has not failed on a crafted input, and a wire lost on a net
+away from the swapped cells still passes the apply step.
+
+The tree builder leaves a few registers far from every cluster on a net that also drives leaf buffers. On route-2
+these included both flops of the core reset synchronizer, whose clock pins then saw 140 ps of slew. The tree stage
+hangs such a register on the nearest leaf net within 30 um, or on a buffer of its own beside it, and stops if any
+register or macro clock pin still shares a net with a buffer or clock gate that drives the tree.
+
+The channel check counts the cells whose centre lies between the history macros of a mirrored pair. Clock and repair
+buffers at the top of the hierarchy belong to no unit and are counted apart.
 
 The clock report times the database at placement estimates, on global routes (``GLOBAL_ROUTE=1``), or on the detailed
 routes extracted with the platform's rules (``EXTRACTED=1``). A sink's latency is taken midway between its early and
