@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: views synth floorplan pdn scan place cts route detail eco final ci-flow check-floorplan check-floorplan-bad clock-report \
+.PHONY: views synth floorplan pdn scan place cts route global-repair detail eco final ci-flow check-floorplan check-floorplan-bad clock-report \
         clock-report-route clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad channel-cells channel-cells-bad early FORCE
 .DELETE_ON_ERROR:
 
@@ -82,9 +82,16 @@ $(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
 $(BUILD)/global_route.odb: $(BUILD)/route.sum
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
+# repair rounds on the final global routes, until they hold no pin over the electrical limits
+global-repair: $(BUILD)/global_repair.odb
+$(BUILD)/global_repair.sum: $(BUILD)/global_route.odb FORCE
+	$(call stamp,flow/global_repair.tcl flow/corners.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/global_route.odb)
+$(BUILD)/global_repair.odb: $(BUILD)/global_repair.sum
+	$(OPENROAD) flow/global_repair.tcl 2>&1 | tee $(BUILD)/global_repair.log; test $${PIPESTATUS[0]} -eq 0
+
 detail: $(BUILD)/route.odb
-$(BUILD)/detail.sum: $(BUILD)/global_route.odb FORCE
-	$(call stamp,flow/detail.tcl flow/corners.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/global_route.odb)
+$(BUILD)/detail.sum: $(BUILD)/global_repair.odb FORCE
+	$(call stamp,flow/detail.tcl flow/corners.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/global_repair.odb)
 $(BUILD)/route.odb: $(BUILD)/detail.sum
 	$(OPENROAD) flow/detail.tcl 2>&1 | tee $(BUILD)/detail.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -223,9 +230,23 @@ OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-repor
               channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
+# The hand-off views are built first, since sign-off compares the committed release views with them.
+# `make release` is the same run with sign-off's release bars, under which nothing may stay open.
+SIGNOFF_ARGS ?=
+.PHONY: release release-views
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/prefetch_coordinator; \
-	    status=$$?; $(MAKE) -k own-checks handoff check-views check-views-bad && exit $$status
+	$(MAKE) handoff; views=$$?; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/prefetch_coordinator; \
+	    status=$$?; $(MAKE) -k own-checks check-views check-views-bad && [ $$views -eq 0 ] && exit $$status
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
+
+# The release views are copies of the hand-off views of the release run, committed so that the integrator
+# has them without a run; each file names its generator in its header.
+RELEASE_VIEWS := prefetch_coordinator.lef prefetch_coordinator_ss.lib prefetch_coordinator_ff.lib clock_report.txt
+release-views: $(HANDOFF)/SHA256SUMS
+	mkdir -p release
+	cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) release/
 
 # the test command of continuous integration
 # The bench runs beside the flow to placement, on 6 threads against the flow's 8.

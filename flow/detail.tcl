@@ -1,21 +1,24 @@
 source flow/corners.tcl
 
-# the global route must be clean and nearly meet setup
-set status [open $build/global_route.status]
+# the global route must be clean, with no pin over the electrical limits, and nearly meet setup
+set status [open $build/global_repair.status]
 set figures [dict create {*}[read $status]]
 close $status
-if {[dict get $figures overflow] || [dict get $figures setup_worst] < -0.05 * [dict get $figures period]} {
-    error "global route with [dict get $figures overflow] congested regions and [dict get $figures setup_worst] ps of setup slack"
+if {[dict get $figures overflow] || [dict get $figures electrical] ||
+    [dict get $figures setup_worst] < -0.05 * [dict get $figures period]} {
+    error "global route with [dict get $figures overflow] congested regions, [dict get $figures electrical] pins over\
+        the electrical limits and [dict get $figures setup_worst] ps of setup slack"
 }
 
-read_db $build/global_route.odb
+read_db $build/global_repair.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 # detailed routing
-# The global route is the one that the previous stage left clean (no overflow) and within 5% of the period.
+# The global route is the one that the repair rounds left clean (no overflow, no pin over the electrical limits)
+# and within 5% of the period.
 # Signals stay on M2 to M7; M8 and M9 carry the power straps alone.
 file delete $build/route_drc.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,0 +1,82 @@
+source flow/corners.tcl
+read_db $build/global_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Repair rounds on the final global routes
+# On route-4 the routing stage's last repair_design found no pin within 20% of the slew limit, yet after the
+# legalization and incremental route that followed it nine pins in the temporal unit stood over the limit, worst
+# 537 ps at temporal/_1301_/B, on the net of an AO21x1 that crosses the temporal macros (30 fF). The incremental
+# route changes the wires that each repair was judged on. This stage routes the stage's result again, and repeats
+# repair and incremental route until the routes that detailed routing will follow have no pin over the limits and
+# setup within its margin, for at most four rounds.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7*}]
+set_placement_padding -global -left 1 -right 1
+pin_access
+global_route -congestion_iterations 50 -allow_congestion
+
+# the margins of the routing stage
+set setup_margin 40
+set hold_margin 15
+set electrical_margin 20
+
+proc electrical_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -global_routing
+    set_case_analysis 0 [get_ports scan_en]
+    lassign [negative_slack max slow] setup_worst
+    unset_case_analysis [get_ports scan_en]
+    set electrical [electrical_violations]
+    puts [format "round %d: %d pins over the slew or capacitance limit, setup %.1f ps" $round $electrical $setup_worst]
+    if {$electrical == 0 && $setup_worst >= 0} break
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    estimate_parasitics -global_routing
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $setup_margin -max_utilization 80 -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+    global_route -start_incremental
+    detailed_placement
+    file delete $build/congestion.rpt
+    global_route -end_incremental -congestion_report_file $build/congestion.rpt
+}
+check_placement -verbose
+write_db $build/global_repair.odb
+
+set overflow 0
+if {[file exists $build/congestion.rpt]} {
+    set report [open $build/congestion.rpt]
+    set overflow [llength [regexp -all -inline -line {^violation type:} [read $report]]]
+    close $report
+}
+puts "congested regions after global routing: $overflow"
+
+# timing on the final global routes
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+lassign [negative_slack max slow] setup_worst
+report_negative_slack max slow
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
+report_negative_slack min fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [electrical_violations]
+puts "pins over the slew or capacitance limit: $electrical"
+
+# The detailed routing stage starts only from a clean global route whose setup is within 5% of the period and
+# with no pin over the electrical limits.
+set period [get_property [get_clocks clk] period]
+set status [open $build/global_repair.status w]
+puts $status "overflow $overflow"
+puts $status "setup_worst $setup_worst"
+puts $status "electrical $electrical"
+puts $status "period $period"
+close $status
