@@ -64,7 +64,8 @@ wrote, and the floorplan is built from it.
 | `tb/` | self-checking testbench, compared with the model in every cycle, and the gate-level scan-shift and four-state benches |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the common part |
 | `flow/` | ORFS synthesis settings, SRAM timing views, the frozen outline, and the floorplan, power grid, scan, placement, clock tree, routing, repair, fill and hand-off stages |
-| `scripts/` | floorplan and scan check, clock report, Vt mix, gate-level scan-shift and four-state simulations, layout picture |
+| `scripts/` | floorplan and scan check, clock report, Vt mix, channel check, gate-level scan-shift and four-state simulations, view check, abstract and pin table, layout picture |
+| `tests/cases/` | crafted bad inputs that each of the project's own checks must reject |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, verification and sign-off |
 | `runs/` | run table, run records, report excerpts |
@@ -78,16 +79,20 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus
 
     make ci
 
-It runs the model's own check, `signoff run --only lock,design,bench,coverage,mutants`, the flow from synthesis
-through placement (which fails on an unconstrained endpoint), the floorplan and scan check with its bad-input case,
-and `signoff run --early` on the placed database. `.ci/run` calls it on a clean checkout.
+It runs the model's own check and `signoff run --only lock,design,bench,coverage,mutants` beside the flow from
+synthesis through placement (which fails on an unconstrained endpoint), then the floorplan and scan check with its
+bad-input case, and `signoff run --early` on the placed database. `.ci/run` calls it on a clean checkout.
 
 `make signoff` rebuilds the block from the sources to the GDS (`make final`: synthesis, floorplan, grid, scan,
-placement, tree, global and detailed route, the repair stage on the extracted routes, fill and the stream), runs the
-whole `signoff run`, and then the project's own checks on the final layout (doc/verification.rst): floorplan, clock
-report on extracted routes, Vt mix, scan shift through every chain and the four-state reset simulation, each with its
-bad-input case. It takes about three and a half hours on 8 cores, most of it in detailed routing.
+placement, tree, global route, repair rounds on the global routes, detailed route, the repair stage on the extracted
+routes, fill and the stream), builds the
+hand-off views (`make handoff`), runs the whole `signoff run`, and then the project's own checks on the final layout
+(doc/verification.rst): floorplan, clock report on extracted routes, sinks on leaf nets, Vt mix, cells in the temporal
+channels, scan shift through every chain, the four-state reset simulation, the repair stage's guards and the view
+check, each with its bad-input case. It takes about four hours on 8 cores, most of it in detailed routing and the
+repair stage. `make release` is the same run under sign-off's release bars, and `make release-views` copies the
+release run's abstract, timing models and clock report into `release/`.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`, `detail`, `final`, `eco`, `handoff`,
+Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`, `global-repair`, `detail`, `final`, `eco`, `handoff`,
 `picture`, `clock-report`, `model`, `bench`. A stage reruns when the content of its inputs changes. `NUM_CORES` (8)
 pins the thread count, so runs repeat exactly.
