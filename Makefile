@@ -27,7 +27,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: views synth floorplan pdn scan place cts route global-repair detail eco final ci-flow check-floorplan check-floorplan-bad clock-report \
+.PHONY: views synth floorplan pdn scan place cts route global-repair detail detail-gate-bad eco final ci-flow check-floorplan check-floorplan-bad clock-report \
         clock-report-route clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad channel-cells channel-cells-bad early FORCE
 .DELETE_ON_ERROR:
 
@@ -88,6 +88,15 @@ $(BUILD)/global_repair.sum: $(BUILD)/global_route.odb FORCE
 	$(call stamp,flow/global_repair.tcl flow/corners.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/global_route.odb)
 $(BUILD)/global_repair.odb: $(BUILD)/global_repair.sum
 	$(OPENROAD) flow/global_repair.tcl 2>&1 | tee $(BUILD)/global_repair.log; test $${PIPESTATUS[0]} -eq 0
+
+# The detailed routing stage must refuse a global route with a pin over the electrical limits.
+detail-gate-bad: $(VIEWS)/insertion.tcl
+	rm -rf $(BUILD)/detail_gate_bad
+	mkdir -p $(BUILD)/detail_gate_bad
+	ln -s $(abspath $(VIEWS)) $(BUILD)/detail_gate_bad/views
+	printf 'overflow 0\nsetup_worst 0.0\nelectrical 3\nperiod 1111.0\n' > $(BUILD)/detail_gate_bad/global_repair.status
+	! BUILD=$(BUILD)/detail_gate_bad $(OPENROAD) flow/detail.tcl > $(BUILD)/detail_gate_bad.log 2>&1
+	grep -q "global route with 0 congested regions, 3 pins over the electrical limits" $(BUILD)/detail_gate_bad.log
 
 detail: $(BUILD)/route.odb
 $(BUILD)/detail.sum: $(BUILD)/global_repair.odb FORCE
@@ -227,7 +236,7 @@ bench:
 # The whole level from the sources to GDS, the whole sign-off in both modes, and the project's own checks
 # on the final layout. Every check runs even when an earlier one fails.
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad \
-              channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad
+              channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad detail-gate-bad
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 # The hand-off views are built first, since sign-off compares the committed release views with them.

@@ -41,7 +41,17 @@ target                               what is checked                            
 ``eco`` (``flow/eco_apply.tcl``)     each swap keeps footprint and pin shapes,  ``eco-bad``: a swapped cell moved,
                                      no net's wires change, every pin of a      a swap to another size, and a
                                      swapped cell meets a wire of its net       swapped cell's net without wires
+``check-views``                      ports of LEF, Liberty and netlist equal    ``check-views-bad``: an abstract
+                                     the RTL top's; LEF size equals the frozen  with an M3 obstruction in the
+                                     die; keep-out open on M1 to M4; Liberty    keep-out
+                                     port slacks within the tolerance of the
+                                     integration notes of the flat run's
 ===================================  =========================================  ====================================
+
+The detailed routing stage (``flow/detail.tcl``) starts only from a global route with no overflow, no pin over the
+slew or capacitance limit and setup within 5% of the period, as ``flow/global_repair.tcl`` reports it. On route-4 the
+setup part of that gate stopped the run at -63.6 ps (``runs/route4.rst``). The electrical part was added after it;
+``make detail-gate-bad`` gives the stage a report with three pins over the limits and requires it to stop and say so.
 
 The floorplan check also holds each index macro 0.5 to 2 um above its history macro. On the routed database of
 route-1, whose stacked macros stand 8 nm apart, that rule fails, as it should.
