@@ -262,4 +262,13 @@ release-views: $(HANDOFF)/SHA256SUMS
 .PHONY: ci-parts
 ci:
 	$(MAKE) -j 4 BENCH_JOBS=6 ci-parts
-ci-parts: model bench ci-flow
+ci-parts: model bench proofs ci-flow
+
+# The equivalence proof of mutant 106, which no test can catch, and its check on a wrong mutant. Both share
+# one work folder, so the second waits for the first.
+.PHONY: proofs proof-mutant106 proof-mutant106-bad
+proofs: proof-mutant106 proof-mutant106-bad
+proof-mutant106:
+	sh tests/proofs/mutant106/run.sh
+proof-mutant106-bad: proof-mutant106
+	sh tests/proofs/mutant106/run.sh bad

@@ -100,7 +100,7 @@ survivor                                   outcome in bench-4
 20, ring reset of the stale bit            caught by the ``STATUS`` read after a ring reset
 25, bit 8 of the temporal issued count     caught by the temporal epoch of the dueling run
 90, promotion of the stream engine         caught by the barred epoch of the dueling run
-106, ``busy`` term of the history gate     still a miss, see below
+106, ``busy`` term of the history gate     not caught, proved equivalent in run proof-106-1, see below
 =========================================  =====================================================================
 
 Mutant 23 (the engine-order constant in the winner compare) still survives. It stands as bench-3 records it, proved
@@ -115,3 +115,35 @@ opens again, before any history read can reach its bank, and no difference was f
 not checked by a tool. A product of the original and mutated engines, with shared index read data and one history
 position followed exactly, was left undecided by ``pdr`` after 1,400 s, and a product of the control outputs alone
 was left undecided by ``pdr`` after 2,300 s and by ``dprove`` after 2,327 s.
+
+Run proof-106-1 is ``make proofs`` (``tests/proofs/mutant106/run.sh``), 3.5 minutes on one to two threads. It turns
+each flop behind the temporal engine's clock gate into an enabled flop, so that the gate's terms become ordinary
+logic, and builds a product of the engine with and without the mutation. The index macros' read data is shared between
+the copies only when both read the same row on the same edge, which is sound because the product proves that both
+copies make the same index writes. The history macros' read data is free, apart from one freely chosen position whose
+contents are followed exactly in each copy, and the product proves that both copies read the same value there whenever
+both read it together.
+
+=============  ===========================================================  ==================  ==========
+task           claim                                                        engine              result
+=============  ===========================================================  ==================  ==========
+lemma          on the design alone, from any state after a reset: when      abc pdr             proved
+               every gate term but ``busy`` is low, no two waiting appends
+               share a bank
+miter          the product keeps ``candidate_valid``, ``conflict`` and      smtbmc, yices,      proved
+               ``sweep_done`` equal, and ``candidate_addr`` equal while     k-induction at
+               valid, with invariants that relate the two copies' state     depth 2
+gap            a state in which ``busy`` is the only gate term high is      abc pdr             reached
+               reachable, so the mutation is exercised                                          (expected)
+=============  ===========================================================  ==================  ==========
+
+The invariants confirm the argument above: a waiting append of the mutant is written at the next edge, whatever its
+cause, and until then the history contents differ only at the waiting lines, which no read can reach. With ``bad`` the
+script also flips bit 0 of every stored line in the mutant, and the miter then fails an invariant
+(``make proof-mutant106-bad``).
+
+The proof stops at the temporal engine's outputs. The engine can present a different ``candidate_addr`` while its valid
+is low. The arbiter uses an invalid slot's address only in logic gated by that slot's valid (hint, filter lookup,
+duplicate compare and ``set_addr``), and the filter lookup has no side effects. That last step was read in the RTL and
+not proved by a tool. Both copies start from one state with equal memory contents, X from the macros is a free value in
+each copy, and the clock gate and the fakeram read ports are hand-written models.
