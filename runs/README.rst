@@ -42,6 +42,17 @@ route-2  detailed   M6 and M7 straps;       -49.1     -0.0882   -5.8 ps   n/a   
 route-2  repair     28 threshold swaps      met       0         met       n/a       0     no slew violation; SLVT
          stage      on the extracted                                                      3.46%, hold buffers 6.94%
                     routes
+route-3  clock      grid from the drop      -49.8     -1.21     -3.7 ps   n/a       n/a   four sinks moved onto
+         tree       map, sinks on leaves,                                                 leaves, 3,620 hold buffers
+                    hold margin 5 ps
+route-3  global     as route-2              -10.2     n/a       met       0         n/a   14 pins over the slew
+         route                                                                            limit, worst 457 ps; cut
+                                                                                          off in detailed routing
+route-4  global     buffers kept in setup   -63.6     -0.110    met       0         n/a   9 pins over the slew
+         route      repair, last                                                          limit, worst 537 ps;
+                    electrical repair                                                     detailed routing refused
+gr-      global     repair rounds on the    met       0         met       0         n/a   no pin over the limits
+trial-1  route      final global routes                                                   after four rounds
 =======  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
@@ -52,4 +63,10 @@ Hold, overflow and DRC are not applicable before the clock tree and routing. The
 KLayout deck's markers are in ``route.rst``. signoff-1 and signoff-2 are whole ``signoff run`` passes on the layout of
 route-1, the second with ``--record``, which wrote ``signoff.csv``.
 
-Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``, ``route2.rst``.
+Route-3's tree and route-4 up to the tree are the same database, since route-4 repeated route-3 exactly to that point.
+Route-3's figures were read from its logs while it ran, because the machine was shut down in its detailed routing.
+Run gr-trial-1 is the repair rounds on route-4's global route with 6 threads; route-5 repeated it with 8 threads and got
+the same database.
+
+Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``
+(grid trials and route-3), ``route4.rst`` (route-4, gr-trial-1).

@@ -15,13 +15,14 @@ macros stand 1 um apart.
 
 ## Status
 
-The design is not signed off. Run route-2 took the RTL of the freeze through routing, a repair stage on the extracted
-routes and fill to a GDS, and run signoff-5 is the whole `signoff run` on that layout, in both modes at the slow,
-typical and fast corners. It ended in SIGNOFF FAIL with 22 checks passed. Timing, slew, routing, DRC, LVS and the rtl
-check are met; four of the failed checks failed only on route-1's rows in the pending list, which this layout no
-longer breaks and which are now removed. Two misses are open, each listed in `signoff/pending` (runs/route2.rst): the
-clock slew at the two flops of the core reset synchronizer, and the IR drop. Run signoff-6 repeated the slack,
-electrical, routing, clocks and ir checks with the new list: the first three pass and the last two are open.
+The design is not signed off yet. The last whole sign-off, run signoff-5 on the layout of route-2, ended in SIGNOFF FAIL
+on two misses: the clock slew at the two flops of the core reset synchronizer and the static IR drop. Since then the
+tree stage hangs every sink on a leaf net, the upper power grid was redesigned from the drop map (1.00% VDD and 1.05% VSS
+in the grid trials on route-2's placement), and a stage of repair rounds on the final global routes removes the slew
+misses that the routing stage's last incremental route left (runs/route3.rst, runs/route4.rst). Run route-5 takes these
+through detailed routing, the repair stage and fill; its sign-off is run signoff-7.
+
+The table gives the figures of the last whole sign-off until signoff-7 replaces them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,7 +41,7 @@ electrical, routing, clocks and ir checks with the new list: the first three pas
 | DRC | no class beyond a stock block's | 0 in the judged rules; 0 router markers | signoff-5 |
 | LVS | clean | clean | signoff-5 |
 | line and branch coverage | 90% | 99.8% and 99.7% | signoff-5 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-5 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; mutant 23 proved equal (bench-3), mutant 106 proved equivalent at the temporal engine's outputs (proof-106-1) | bench-4 |
 | power, workload | | 99.8 mW, 71.8 mW of it in the macros | signoff-5 |
 
 Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are estimates.
