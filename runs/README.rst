@@ -53,6 +53,8 @@ route-4  global     buffers kept in setup   -63.6     -0.110    met       0     
                     electrical repair                                                     detailed routing refused
 gr-      global     repair rounds on the    met       0         met       0         n/a   no pin over the limits
 trial-1  route      final global routes                                                   after four rounds
+route-5  detailed   route-4 with the        n/a       n/a       n/a       n/a       198   after 15 iterations in
+         route      repair rounds                                                         176 minutes, not finished
 =======  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
@@ -70,3 +72,24 @@ the same database.
 
 Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``
 (grid trials and route-3), ``route4.rst`` (route-4, gr-trial-1).
+
+Continuous integration
+----------------------
+
+Runs ci-8 to ci-11 are ``.ci/run`` on clean clones with an empty home folder, with the bench and the flow to placement
+side by side (``make ci``). Each ran while a run of the full flow used the machine, so none is a figure for an idle
+machine.
+
+=====  ==========  =================================================================  ==============================
+run    commit      beside it                                                          time
+=====  ==========  =================================================================  ==============================
+ci-8   143920c     route-4 in synthesis and placement (8 threads)                     21 min 20 s
+ci-9   143920c     route-4's hold repair at global route (one thread)                 25 min 47 s
+ci-10  90aaa86     route-5's repair rounds and detailed routing (8 threads)           22 min 23 s
+ci-11  8cd5efd     route-5's detailed routing in its late iterations (about 1.5       25 min 19 s
+                   cores), with the proof of mutant 106 in CI for the first time
+=====  ==========  =================================================================  ==============================
+
+The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of
+the grid stage, while the bench (about 6 minutes on 6 threads) and the proof (3.5 minutes) end before it does. The
+landing before these runs took 24 min 24 s with the bench ahead of the flow. The target of 20 minutes is not met.

@@ -55,3 +55,32 @@ The full route at the start reads setup 102 ps worse than the incremental routes
 incremental route moved some nets over the limits again, fewer each round. The stage ended with no overflow, setup and
 hold met on the global routes, and no pin over the limits. Run route-5 continues route-4's build folder from this stage
 with 8 threads.
+
+Run route-5
+-----------
+
+Run route-5 is ``make final`` in route-4's build folder, from the new stage on. The repair rounds gave the same
+database as gr-trial-1, byte for byte, so the stage repeats across 6 and 8 threads. Detailed routing started at
+11:14 and converged slowly. By 14:10 it had run 15 iterations in 176 minutes, with these markers after each:
+
+20,980, 4,851, 4,276, 1,225, 828, 652, 543, 497, 415, 410, 377, 358, 223, 200 and 198.
+
+The first two iterations took about 32 minutes each, and from the seventh on the router worked on a
+few regions at a time (about 1.4 cores of the 8). The 410 markers left after the router's ninth iteration were shorts,
+end-of-line keep-outs and spacing, mostly on M2 to M4:
+
+===============  ====  ====  ====  ====  ====  ====  ====
+iteration 9      M2    M3    M4    M5    M6    M7    cuts
+===============  ====  ====  ====  ====  ====  ====  ====
+short            68    28    24    2     1     0     7
+eolKeepOut       51    39    69    15    0     3     0
+EOL              10    12    10    3     0     1     0
+metal spacing    12    22    2     3     0     1     0
+cut spacing                                          27
+===============  ====  ====  ====  ====  ====  ====  ====
+
+Route-2 ended at 0 markers in its 21st iteration after 105 minutes. The grid of route-5 doubles the M6 straps and
+their V5 and V6 arrays, and adds the M8 and M9 pairs near the core edges, which is the main change that the router
+sees. Where the markers sit, and whether the dense M6 or the repair rounds' buffers cause them, was not read. The
+session landed with the router still running, and the stop ends it, so route-5 has no routed database, no repair stage
+and no sign-off.

@@ -19,10 +19,11 @@ The design is not signed off yet. The last whole sign-off, run signoff-5 on the 
 on two misses: the clock slew at the two flops of the core reset synchronizer and the static IR drop. Since then the
 tree stage hangs every sink on a leaf net, the upper power grid was redesigned from the drop map (1.00% VDD and 1.05% VSS
 in the grid trials on route-2's placement), and a stage of repair rounds on the final global routes removes the slew
-misses that the routing stage's last incremental route left (runs/route3.rst, runs/route4.rst). Run route-5 takes these
-through detailed routing, the repair stage and fill; its sign-off is run signoff-7.
+misses that the routing stage's last incremental route left (runs/route3.rst, runs/route4.rst). Run route-5 took these
+to detailed routing, which had not converged when the session ended (runs/route4.rst), so the new grid and tree have no
+routed layout and no sign-off yet.
 
-The table gives the figures of the last whole sign-off until signoff-7 replaces them.
+The table gives the figures of the last whole sign-off, on route-2's layout and grid.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,6 +46,20 @@ The table gives the figures of the last whole sign-off until signoff-7 replaces 
 | power, workload | | 99.8 mW, 71.8 mW of it in the macros | signoff-5 |
 
 Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are estimates.
+
+## Open items
+
+| item | state |
+|---|---|
+| sign-off of the new grid and tree | route-5's detailed routing had not converged when the session landed (198 markers after 15 iterations); no sign-off run |
+| clock slew at sinks | fixed in the tree stage (every sink on a leaf net in route-3 and route-4), not yet judged by sign-off |
+| static IR drop | 1.00% VDD and 1.05% VSS in the grid trials, not yet judged by sign-off |
+| CI time | 22 min 23 s (ci-10) and 25 min 19 s (ci-11) on clean clones, each with route-5 running beside it; target under 20 minutes (see runs/README.rst) |
+| release 1.0 | not built, since no layout is signed off |
+| duplicated code | the tree stage's buffer for a lowered sink repeats the macro hook-up's buffer code in `flow/cts.tcl` |
+
+Mutant 106 is not caught by any test. It is proved equivalent at the temporal engine's outputs, and the step from there
+to the block's ports was read in the RTL, not proved (runs/bench.rst).
 
 ## Outline and RTL freeze
 
