@@ -82,5 +82,4 @@ cut spacing                                          27
 Route-2 ended at 0 markers in its 21st iteration after 105 minutes. The grid of route-5 doubles the M6 straps and
 their V5 and V6 arrays, and adds the M8 and M9 pairs near the core edges, which is the main change that the router
 sees. Where the markers sit, and whether the dense M6 or the repair rounds' buffers cause them, was not read. The
-session landed with the router still running, and the stop ends it, so route-5 has no routed database, no repair stage
-and no sign-off.
+run was stopped with the router still running, so route-5 has no routed database, no repair stage and no sign-off.

@@ -20,7 +20,7 @@ on two misses: the clock slew at the two flops of the core reset synchronizer an
 tree stage hangs every sink on a leaf net, the upper power grid was redesigned from the drop map (1.00% VDD and 1.05% VSS
 in the grid trials on route-2's placement), and a stage of repair rounds on the final global routes removes the slew
 misses that the routing stage's last incremental route left (runs/route3.rst, runs/route4.rst). Run route-5 took these
-to detailed routing, which had not converged when the session ended (runs/route4.rst), so the new grid and tree have no
+to detailed routing, which had not converged when the run was stopped (runs/route4.rst), so the new grid and tree have no
 routed layout and no sign-off yet.
 
 The table gives the figures of the last whole sign-off, on route-2's layout and grid.
@@ -51,12 +51,12 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 
 | item | state |
 |---|---|
-| sign-off of the new grid and tree | route-5's detailed routing had not converged when the session landed (198 markers after 15 iterations); no sign-off run |
+| sign-off of the new grid and tree | route-5's detailed routing had not converged when the run was stopped (198 markers after 15 iterations); no sign-off run |
 | clock slew at sinks | fixed in the tree stage (every sink on a leaf net in route-3 and route-4), not yet judged by sign-off |
 | static IR drop | 1.00% VDD and 1.05% VSS in the grid trials, not yet judged by sign-off |
 | CI time | 22 min 23 s (ci-10) and 25 min 19 s (ci-11) on clean clones, each with route-5 running beside it; target under 20 minutes (see runs/README.rst) |
 | release 1.0 | not built, since no layout is signed off |
-| duplicated code | the tree stage's buffer for a lowered sink repeats the macro hook-up's buffer code in `flow/cts.tcl` |
+| duplicated code | the tree stage's buffer for a lowered sink repeats the macro hook-up's buffer code in `flow/cts.tcl`, and `flow/global_repair.tcl` repeats the timing report and status of `flow/route.tcl`; both stay until those stages run again |
 
 Mutant 106 is not caught by any test. It is proved equivalent at the temporal engine's outputs, and the step from there
 to the block's ports was read in the RTL, not proved (runs/bench.rst).
@@ -95,8 +95,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus
 
     make ci
 
-It runs the model's own check and `signoff run --only lock,design,bench,coverage,mutants` beside the flow from
-synthesis through placement (which fails on an unconstrained endpoint), then the floorplan and scan check with its
+It runs the model's own check, `signoff run --only lock,design,bench,coverage,mutants` and the equivalence proof of
+mutant 106 with its bad-input case (`make proofs`) beside the flow from synthesis through placement (which fails on an unconstrained endpoint), then the floorplan and scan check with its
 bad-input case, and `signoff run --early` on the placed database. `.ci/run` calls it on a clean checkout.
 
 `make signoff` rebuilds the block from the sources to the GDS (`make final`: synthesis, floorplan, grid, scan,
