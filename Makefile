@@ -18,6 +18,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
         SRAM_MASTERS="$(SRAM_MASTERS)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 SYNTH_RESULTS = $(BUILD)/orfs/results/asap7/prefetch_coordinator/base
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+# Detailed routing alone runs on 12 threads (about 33 GB at its peak); its result repeats at that count.
+DETAIL_CORES ?= 12
 
 # A stage reruns when the content of its inputs changes. Its .sum file is rewritten only then, so make's
 # dates follow content and not the times at which files were saved.
@@ -102,7 +104,7 @@ detail: $(BUILD)/route.odb
 $(BUILD)/detail.sum: $(BUILD)/global_repair.odb FORCE
 	$(call stamp,flow/detail.tcl flow/corners.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/global_repair.odb)
 $(BUILD)/route.odb: $(BUILD)/detail.sum
-	$(OPENROAD) flow/detail.tcl 2>&1 | tee $(BUILD)/detail.log; test $${PIPESTATUS[0]} -eq 0
+	NUM_CORES=$(DETAIL_CORES) openroad -no_init -no_splash -threads $(DETAIL_CORES) -exit flow/detail.tcl 2>&1 | tee $(BUILD)/detail.log; test $${PIPESTATUS[0]} -eq 0
 
 # Repair on the extracted detailed routes, by threshold swaps that keep every wire
 eco: $(BUILD)/eco.odb

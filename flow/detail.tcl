@@ -20,9 +20,10 @@ set block [ord::get_db_block]
 # The global route is the one that the repair rounds left clean (no overflow, no pin over the electrical limits)
 # and within 5% of the period.
 # Signals stay on M2 to M7; M8 and M9 carry the power straps alone.
-file delete $build/route_drc.rpt
+# A marker report after every iteration shows where the router struggles while it runs.
+file delete {*}[glob -nocomplain $build/route_drc.rpt*]
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build/route_drc.rpt -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # The kit's technology file has no antenna rules, so this reports nothing; it is run so that a rule added
 # to the file would be seen.
