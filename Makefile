@@ -266,8 +266,8 @@ ci:
 	$(MAKE) -j 4 BENCH_JOBS=6 ci-parts
 ci-parts: model bench proofs ci-flow
 
-# The equivalence proof of mutant 106, which no test can catch, and its check on a wrong mutant. Both share
-# one work folder, so the second waits for the first.
+# The equivalence proof of mutant 106, which no test can catch, and its checks on a wrong mutant and on an
+# arbiter that reads an invalid slot's address. Both share one work folder, so the second waits for the first.
 .PHONY: proofs proof-mutant106 proof-mutant106-bad
 proofs: proof-mutant106 proof-mutant106-bad
 proof-mutant106:

@@ -139,11 +139,38 @@ gap            a state in which ``busy`` is the only gate term high is      abc 
 
 The invariants confirm the argument above: a waiting append of the mutant is written at the next edge, whatever its
 cause, and until then the history contents differ only at the waiting lines, which no read can reach. With ``bad`` the
-script also flips bit 0 of every stored line in the mutant, and the miter then fails an invariant
-(``make proof-mutant106-bad``).
+script also flips bit 0 of every stored line in the mutant. The miter's induction step then fails, and a bounded run
+of four steps from the start state (task ``trace``) finds a trace in which an invariant fails at step 2, so the
+failure is reachable and not an artefact of induction (``make proof-mutant106-bad``).
 
-The proof stops at the temporal engine's outputs. The engine can present a different ``candidate_addr`` while its valid
-is low. The arbiter uses an invalid slot's address only in logic gated by that slot's valid (hint, filter lookup,
-duplicate compare and ``set_addr``), and the filter lookup has no side effects. That last step was read in the RTL and
-not proved by a tool. Both copies start from one state with equal memory contents, X from the macros is a free value in
-each copy, and the clock gate and the fakeram read ports are hand-written models.
+The miter stops at the temporal engine's outputs, and the engine can present a different ``candidate_addr`` while its
+valid is low. Run proof-106-2 adds a task, ``arbiter``, for the step from there to the block's ports. It builds a
+product of two copies of ``candidate_arbiter``, the only reader of ``slot_addr`` in ``prefetch_coordinator``, with
+the filter at the block's depth of 16 and its clock gate turned into an enable as in the other tasks. The copies share
+every input except the addresses of the temporal slots 6 and 7, which they share only in cycles where the slot's
+valid is high and which are free and independent otherwise. Both start from zeros with reset held in the first cycle,
+and every input, reset included, is free after that. By k-induction at depth 4 (smtbmc and yices on the bit-vector
+state encoding) the task proves that the seven outputs and every register of the two copies stay equal, except the
+stage-6 copy of a temporal address, which loads on every edge and is proved equal only while its valid is high. With
+``bad`` the script builds an arbiter whose duplicate compare takes a lower slot's engine enable in place of its valid,
+and the base case of the same task then fails at step 3 with different ``new_valid``, ``set_addr`` and ``set_rank``
+in the two copies.
+
+===============  ==================================================================  ==============================
+task             run proof-106-2 (``make proofs``, two processes at most)            result and time
+===============  ==================================================================  ==============================
+lemma            as in proof-106-1                                                   proved, 9 s
+miter            as in proof-106-1                                                   proved, 32 s
+arbiter          two arbiters, temporal address free while invalid                   proved, 2 min 27 s
+gap              as in proof-106-1                                                   reached at step 269, 4 min 12 s
+bad: miter       flipped stored line                                                 induction fails
+bad: trace       flipped stored line, bounded from the start                         fails at step 2
+bad: arbiter     duplicate compare without the valid                                 base case fails at step 3
+===============  ==================================================================  ==============================
+
+``make proofs`` took 5 min 15 s while detailed routing used 12 of the 15 cores. Two facts are still taken from reading
+the RTL, not proved. No block but the arbiter reads ``slot_addr``, and the arbiter's other inputs are equal in the
+original and the mutant block, since the temporal engine's confidence is a constant and the other inputs come from
+blocks that the mutation does not reach or, through the usefulness tracker and the throttle, from the arbiter's
+registered outputs. Both copies of each product start from one state with equal memory contents, X from the macros
+is a free value in each copy, and the clock gate and the fakeram read ports are hand-written models.

@@ -1,4 +1,4 @@
-# proof of mutant 106's equivalence, run by sh tests/proofs/mutant106/run.sh (and with "bad", its check on a wrong mutant)
+# proof of mutant 106's equivalence, run by sh tests/proofs/mutant106/run.sh (and with "bad", its checks on wrong designs)
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -16,16 +16,23 @@ sed -e 's/^module temporal_engine (/module temporal_engine_mutant (/' \
 grep -q "assign busy = 1'b0;" "$work/history_ring_mutant.sv"
 grep -q "history_ring_mutant history (" "$work/temporal_engine_mutant.sv"
 
-# With "bad", the mutant also stores a waiting line with bit 0 flipped, which the miter must reject.
+# With "bad", the mutant also stores a waiting line with bit 0 flipped, which the miter must reject, and the
+# arbiter drops a duplicate behind an invalid slot, which the arbiter product must reject.
+arbiter=rtl/candidate_arbiter.sv
 if [ "${1:-}" = bad ]; then
     sed -i "s/slot_line\[i\] <= append_line;/slot_line[i] <= append_line ^ 34'd1;/" "$work/history_ring_mutant.sv"
     grep -q "append_line ^ 34'd1;" "$work/history_ring_mutant.sv"
+    arbiter=$work/candidate_arbiter.sv
+    sed "s/duplicate\[high\] = duplicate\[high\] | candidate_live\[low\];/duplicate[high] = duplicate[high] | slot_enabled[low];/" \
+        rtl/candidate_arbiter.sv > "$arbiter"
+    grep -q "duplicate\[high\] | slot_enabled\[low\];" "$arbiter"
 fi
 
 # tops, flattened, gates turned into enables
 sources="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_256x32.sv rtl/sram_2048x39.sv rtl/history_ring.sv
-         rtl/temporal_engine.sv $work/history_ring_mutant.sv $work/temporal_engine_mutant.sv $here/miter.sv"
-for top in miter lemma gap; do
+         rtl/temporal_engine.sv $work/history_ring_mutant.sv $work/temporal_engine_mutant.sv rtl/issued_filter.sv
+         $arbiter $here/miter.sv $here/arbiter.sv"
+for top in miter lemma gap arbiter; do
     module=mutant106_$top
     parameters=
     if [ $top = gap ]; then
@@ -39,13 +46,41 @@ done
 
 cd "$here"
 if [ "${1:-}" = bad ]; then
+    # The miter's induction step fails on the wrong mutant, and a bounded run from the start state finds
+    # the trace, since an induction failure alone could come from an unreachable state.
     if sby -f -d "$work/miter" "$here/mutant106.sby" miter > "$work/miter_bad.log" 2>&1; then
         echo "FAIL the miter passed a mutant that stores a wrong line"
         exit 1
     fi
-    grep "failed assertion" "$work/miter_bad.log"
+    if sby -f -d "$work/trace" "$here/mutant106.sby" trace > "$work/trace_bad.log" 2>&1 ||
+        ! grep -q "DONE (FAIL" "$work/trace_bad.log"; then
+        echo "FAIL no trace from the start state shows the wrong mutant"
+        exit 1
+    fi
+    grep "failed assertion" "$work/trace_bad.log"
+
+    # only a trace from the start state counts, an induction failure could be unreachable
+    if sby -f -d "$work/arbiter" "$here/mutant106.sby" arbiter > "$work/arbiter_bad.log" 2>&1; then
+        echo "FAIL the arbiter product passed an arbiter that reads an invalid slot's address"
+        exit 1
+    fi
+    if ! grep -q "returned FAIL for basecase" "$work/arbiter_bad.log"; then
+        echo "FAIL the arbiter product found no trace of the leaking arbiter"
+        exit 1
+    fi
+    grep "failed assertion" "$work/arbiter_bad.log"
     exit 0
 fi
 sby -f -d "$work/lemma" "$here/mutant106.sby" lemma
 sby -f -d "$work/miter" "$here/mutant106.sby" miter
+
+# arbiter product beside gap, one process each
+sby -j 1 -f -d "$work/arbiter" "$here/mutant106.sby" arbiter > "$work/arbiter.out" 2>&1 &
+arbiter_job=$!
+trap 'kill $arbiter_job 2>/dev/null' EXIT
 sby -f -d "$work/gap" "$here/mutant106.sby" gap
+arbiter_status=0
+wait $arbiter_job || arbiter_status=$?
+trap - EXIT
+cat "$work/arbiter.out"
+exit $arbiter_status

@@ -42,7 +42,7 @@ The table gives the figures of the last whole sign-off, on route-2's layout and 
 | DRC | no class beyond a stock block's | 0 in the judged rules; 0 router markers | signoff-5 |
 | LVS | clean | clean | signoff-5 |
 | line and branch coverage | 90% | 99.8% and 99.7% | signoff-5 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; mutant 23 proved equal (bench-3), mutant 106 proved equivalent at the temporal engine's outputs (proof-106-1) | bench-4 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; mutant 23 proved equal (bench-3), mutant 106 proved equivalent at the temporal engine's outputs and through the arbiter (proof-106-2) | bench-4 |
 | power, workload | | 99.8 mW, 71.8 mW of it in the macros | signoff-5 |
 
 Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are estimates.
@@ -58,8 +58,10 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 | release 1.0 | not built, since no layout is signed off |
 | duplicated code | the tree stage's buffer for a lowered sink repeats the macro hook-up's buffer code in `flow/cts.tcl`, and `flow/global_repair.tcl` repeats the timing report and status of `flow/route.tcl`; both stay until those stages run again |
 
-Mutant 106 is not caught by any test. It is proved equivalent at the temporal engine's outputs, and the step from there
-to the block's ports was read in the RTL, not proved (runs/bench.rst).
+Mutant 106 is not caught by any test. It is proved equivalent at the temporal engine's outputs, and a second product
+proves that the arbiter, the only reader of the engine's address, gives the same outputs and state whatever that
+address is while the slot is invalid (run proof-106-2). That no other block reads the address, and that the
+arbiter's other inputs are equal in both blocks, was read in the RTL and not proved (runs/bench.rst).
 
 ## Outline and RTL freeze
 
