@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
         SRAM_MASTERS="$(SRAM_MASTERS)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 SYNTH_RESULTS = $(BUILD)/orfs/results/asap7/prefetch_coordinator/base
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-# Detailed routing alone runs on 12 threads (about 33 GB at its peak); its result repeats at that count.
+# Detailed routing alone runs on 12 threads, about 30 GB at its peak.
 DETAIL_CORES ?= 12
 
 # A stage reruns when the content of its inputs changes. Its .sum file is rewritten only then, so make's
@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: views synth floorplan pdn scan place cts route global-repair detail detail-gate-bad eco final ci-flow check-floorplan check-floorplan-bad clock-report \
+.PHONY: views synth floorplan pdn scan place cts route global-repair detail detail-gate-bad eco reroute reroute-bad final ci-flow check-floorplan check-floorplan-bad clock-report \
         clock-report-route clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad channel-cells channel-cells-bad early FORCE
 .DELETE_ON_ERROR:
 
@@ -106,11 +106,30 @@ $(BUILD)/detail.sum: $(BUILD)/global_repair.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/detail.sum
 	NUM_CORES=$(DETAIL_CORES) openroad -no_init -no_splash -threads $(DETAIL_CORES) -exit flow/detail.tcl 2>&1 | tee $(BUILD)/detail.log; test $${PIPESTATUS[0]} -eq 0
 
+# Nets of the router's last markers, routed again
+reroute: $(BUILD)/reroute.odb
+$(BUILD)/reroute.sum: $(BUILD)/route.odb FORCE
+	$(call stamp,flow/reroute.tcl flow/setup.tcl $(BUILD)/route.odb $(BUILD)/route_drc.rpt)
+$(BUILD)/reroute.odb: $(BUILD)/reroute.sum
+	NUM_CORES=$(DETAIL_CORES) openroad -no_init -no_splash -threads $(DETAIL_CORES) -exit flow/reroute.tcl 2>&1 | \
+	    tee $(BUILD)/reroute.log; test $${PIPESTATUS[0]} -eq 0
+
+# The rerouting stage must refuse a marker report that names a net the database does not hold.
+reroute-bad: $(BUILD)/route.odb
+	rm -rf $(BUILD)/reroute_bad
+	mkdir -p $(BUILD)/reroute_bad
+	ln -s $(abspath $(VIEWS)) $(BUILD)/reroute_bad/views
+	ln -s $(abspath $(BUILD)/route.odb) $(BUILD)/reroute_bad/route.odb
+	printf 'violation type: Short\n\tsrcs: net:temporal/no_such_net net:VDD\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n' \
+	    > $(BUILD)/reroute_bad/route_drc.rpt
+	! BUILD=$(BUILD)/reroute_bad $(OPENROAD) flow/reroute.tcl > $(BUILD)/reroute_bad.log 2>&1
+	grep -q "marker net temporal/no_such_net is not in the database" $(BUILD)/reroute_bad.log
+
 # Repair on the extracted detailed routes, by threshold swaps that keep every wire
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
+$(BUILD)/eco.sum: $(BUILD)/reroute.odb FORCE
 	$(call stamp,flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc \
-	    $(BUILD)/route.odb)
+	    $(BUILD)/reroute.odb)
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(BUILD)/eco_apply.log; test $${PIPESTATUS[0]} -eq 0
@@ -238,7 +257,8 @@ bench:
 # The whole level from the sources to GDS, the whole sign-off in both modes, and the project's own checks
 # on the final layout. Every check runs even when an earlier one fails.
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad \
-              channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad detail-gate-bad
+              channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad detail-gate-bad \
+              reroute-bad
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 # The hand-off views are built first, since sign-off compares the committed release views with them.

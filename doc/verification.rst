@@ -53,6 +53,11 @@ slew or capacitance limit and setup within 5% of the period, as ``flow/global_re
 setup part of that gate stopped the run at -63.6 ps (``runs/route4.rst``). The electrical part was added after it;
 ``make detail-gate-bad`` gives the stage a report with three pins over the limits and requires it to stop and say so.
 
+The rerouting stage (``flow/reroute.tcl``) takes the wires off the signal nets of the router's last markers and
+routes them again. It stops when its marker report is missing, when a net of the report is not in the database, and
+when any net is left without wires. ``make reroute-bad`` gives it a report that names a net the routed database does
+not hold and requires it to stop and say so. The other two stops have not been seen on a crafted input.
+
 The floorplan check also holds each index macro 0.5 to 2 um above its history macro. On the routed database of
 route-1, whose stacked macros stand 8 nm apart, that rule fails, as it should.
 
@@ -62,12 +67,12 @@ Repair stage guards
 The repair stage on the extracted routes (``flow/eco.tcl`` and ``flow/eco_apply.tcl``) swaps thresholds only.
 ``flow/eco.tcl`` stops when its swaps added, moved or removed a cell. The apply step stops when a swap would change a
 cell's footprint or pin shapes, when any net's wires differ after the swaps from those it read, or when a pin of a
-swapped cell meets no wire of its net. The last rule is needed because the apply step reads the router's database
+swapped cell meets no wire of its net. The last rule is needed because the apply step reads the rerouted database
 afresh and has nothing else to compare with. A swapped cell that meets none of its wires is reported as moved. The wire
 comparison stopped a version of the stage whose resizer moves rerouted 22 nets (run route-2), and the earlier versions
 that it would have caught are described in ``runs/route2.rst``.
 
-``make eco-bad`` runs the apply step on three altered copies of the routed database and swap list (``ROUTED_ODB`` and
+``make eco-bad`` runs the apply step on three altered copies of the rerouted database and swap list (``ROUTED_ODB`` and
 ``ECO_SWAPS``, by default those of the build folder), and each copy must stop it with its own error. In the first, the
 first swapped cell is moved right by its own width. In the second, the first swap is sent to the next drive strength
 of the same cell whose width differs (BUFx2 to BUFx3 on route-2), which the footprint rule must refuse. In the third,

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $build/route.odb
+read_db $build/reroute.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/route.odb
+read_db $build/reroute.odb
 set block [ord::get_db_block]
 
 # The threshold swaps that flow/eco.tcl chose, made on the routed database as the router left it

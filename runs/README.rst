@@ -55,6 +55,13 @@ gr-      global     repair rounds on the    met       0         met       0     
 trial-1  route      final global routes                                                   after four rounds
 route-5  detailed   route-4 with the        n/a       n/a       n/a       n/a       198   after 15 iterations in
          route      repair rounds                                                         176 minutes, not finished
+spread-  global     padding on crowded      -190.7    -9.80     met       n/a       n/a   3,180 cells moved, up to
+trial-1  route      cells                                                                 27 um; not landed
+gr-      global     40% of M2 to M4 in      n/a       n/a       n/a       n/a       n/a   first global route not
+trial-2  route      crowded windows                                                       ended in 68 minutes
+route-6  detailed   route-5 restarted on    n/a       n/a       n/a       n/a       3     after 43 iterations, all
+         route      12 threads                                                            in one strip of the west
+                                                                                          temporal channel
 =======  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
@@ -71,7 +78,8 @@ Run gr-trial-1 is the repair rounds on route-4's global route with 6 threads; ro
 the same database.
 
 Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``
-(grid trials and route-3), ``route4.rst`` (route-4, gr-trial-1).
+(grid trials and route-3), ``route4.rst`` (route-4, gr-trial-1), ``route6.rst`` (route-6, spread-trial-1,
+gr-trial-2). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database beside route-6.
 
 Continuous integration
 ----------------------
@@ -93,5 +101,15 @@ ci-12  13c8200     nothing                                                      
 =====  ==========  =================================================================  ==============================
 
 The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of
-the grid stage, while the bench (about 6 minutes on 6 threads) and the proof (3.5 minutes) end before it does. The
-landing before these runs took 24 min 24 s with the bench ahead of the flow. The target of 20 minutes is not met.
+the grid stage, while the bench (about 6 minutes on 6 threads) and the proof (3.5 minutes, 5 min 15 s since
+proof-106-2) end before it does. The landing before these runs took 24 min 24 s with the bench ahead of the flow. The
+target of 20 minutes is not met.
+
+Run ci-trial-1 was the flow to placement alone (``make place``) on 12 threads in an empty build folder, beside the
+tail of route-6's detailed routing, which used about one core. It took 22 minutes: synthesis 3.1, floorplan, grid
+and scan 3.1, global placement 7.2, and repair and legalization 8.3. The placement's HPWL at each reported iteration
+equalled that of the 8-thread run, and the stage used 36 minutes of CPU in 22, so more threads do not shorten it.
+The floorplan and scan check and the early sign-off need only the global placement with its chains and port buffers,
+which ``flow/place.tcl`` writes as ``global.odb`` halfway through. Running CI's checks on that database would save the
+8 minutes of repair, but it needs the placement stage split in two, and that change reruns every stage from placement.
+It is left for a session that reruns placement anyway.

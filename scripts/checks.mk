@@ -25,7 +25,7 @@ four-state-bad:
 	    > $(CHECKS)/unreset_pf_valid.log 2>&1
 	grep "^FAIL control pf_valid: " $(CHECKS)/unreset_pf_valid.log
 
-ROUTED_ODB ?= $(BUILD)/route.odb
+ROUTED_ODB ?= $(BUILD)/reroute.odb
 ECO_SWAPS ?= $(BUILD)/eco_swaps.txt
 ECO_CASES := $(CHECKS)/eco_bad
 
@@ -37,7 +37,7 @@ eco-bad: $(ROUTED_ODB) $(ECO_SWAPS) $(VIEWS)/insertion.tcl
 	for name in moved_cell resized_swap cut_wire; do \
 	    mkdir -p $(ECO_CASES)/$$name && ln -s $(abspath $(VIEWS)) $(ECO_CASES)/$$name/views || exit 1; done
 
-	DATABASE=$(ROUTED_ODB) SWAPS=$(ECO_SWAPS) OUTPUT=$(ECO_CASES)/moved_cell/route.odb \
+	DATABASE=$(ROUTED_ODB) SWAPS=$(ECO_SWAPS) OUTPUT=$(ECO_CASES)/moved_cell/reroute.odb \
 	    $(OPENROAD) tests/cases/moved_cell.tcl
 	cp $(ECO_SWAPS) $(ECO_CASES)/moved_cell/eco_swaps.txt
 	! BUILD=$(ECO_CASES)/moved_cell $(OPENROAD) flow/eco_apply.tcl > $(ECO_CASES)/moved_cell.log 2>&1
@@ -45,11 +45,11 @@ eco-bad: $(ROUTED_ODB) $(ECO_SWAPS) $(VIEWS)/insertion.tcl
 
 	DATABASE=$(ROUTED_ODB) SWAPS=$(ECO_SWAPS) OUTPUT=$(ECO_CASES)/resized_swap/eco_swaps.txt \
 	    $(OPENROAD) tests/cases/resized_swap.tcl
-	ln -s $(abspath $(ROUTED_ODB)) $(ECO_CASES)/resized_swap/route.odb
+	ln -s $(abspath $(ROUTED_ODB)) $(ECO_CASES)/resized_swap/reroute.odb
 	! BUILD=$(ECO_CASES)/resized_swap $(OPENROAD) flow/eco_apply.tcl > $(ECO_CASES)/resized_swap.log 2>&1
 	grep "would change its footprint or pin shapes" $(ECO_CASES)/resized_swap.log
 
-	DATABASE=$(ROUTED_ODB) SWAPS=$(ECO_SWAPS) OUTPUT=$(ECO_CASES)/cut_wire/route.odb \
+	DATABASE=$(ROUTED_ODB) SWAPS=$(ECO_SWAPS) OUTPUT=$(ECO_CASES)/cut_wire/reroute.odb \
 	    $(OPENROAD) tests/cases/cut_wire.tcl
 	cp $(ECO_SWAPS) $(ECO_CASES)/cut_wire/eco_swaps.txt
 	! BUILD=$(ECO_CASES)/cut_wire $(OPENROAD) flow/eco_apply.tcl > $(ECO_CASES)/cut_wire.log 2>&1

@@ -20,8 +20,10 @@ on two misses: the clock slew at the two flops of the core reset synchronizer an
 tree stage hangs every sink on a leaf net, the upper power grid was redesigned from the drop map (1.00% VDD and 1.05% VSS
 in the grid trials on route-2's placement), and a stage of repair rounds on the final global routes removes the slew
 misses that the routing stage's last incremental route left (runs/route3.rst, runs/route4.rst). Run route-5 took these
-to detailed routing, which had not converged when the run was stopped (runs/route4.rst), so the new grid and tree have no
-routed layout and no sign-off yet.
+to detailed routing, which had not converged when the run was stopped (runs/route4.rst). Run route-6 restarted the
+detailed routing of route-5's database and brought its markers from 20,980 to 3 in 43 iterations, all in one crowded
+strip of the west temporal channel (runs/route6.rst). A new stage routes the nets of the router's last markers again
+before the repair stage. The new grid and tree have no finished layout and no sign-off yet.
 
 The table gives the figures of the last whole sign-off, on route-2's layout and grid.
 
@@ -51,12 +53,12 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 
 | item | state |
 |---|---|
-| sign-off of the new grid and tree | route-5's detailed routing had not converged when the run was stopped (198 markers after 15 iterations); no sign-off run |
+| sign-off of the new grid and tree | route-6's detailed routing reached 3 markers after 43 iterations; rerouting, repair stage, fill, hand-off views and sign-off not yet run on it |
 | clock slew at sinks | fixed in the tree stage (every sink on a leaf net in route-3 and route-4), not yet judged by sign-off |
 | static IR drop | 1.00% VDD and 1.05% VSS in the grid trials, not yet judged by sign-off |
-| CI time | 22 min 23 s (ci-10) and 25 min 19 s (ci-11) on clean clones, each with route-5 running beside it; target under 20 minutes (see runs/README.rst) |
+| CI time | 24 min 43 s on an idle machine (ci-12); target under 20 minutes. Placement uses 1.6 cores on average, so more threads do not shorten it (ci-trial-1); the remedy is to check the floorplan on the global placement, which splits the placement stage (runs/README.rst) |
 | release 1.0 | not built, since no layout is signed off |
-| duplicated code | the tree stage's buffer for a lowered sink repeats the macro hook-up's buffer code in `flow/cts.tcl`, and `flow/global_repair.tcl` repeats the timing report and status of `flow/route.tcl`; both stay until those stages run again |
+| duplicated code | the tree stage's buffer for a lowered sink repeats the macro hook-up's buffer code in `flow/cts.tcl`, `flow/global_repair.tcl` repeats the timing report and status of `flow/route.tcl`, and `flow/reroute.tcl` repeats the unrouted-net count of `flow/detail.tcl`; each stays until the older stage runs again, since editing it would rerun it |
 
 Mutant 106 is not caught by any test. It is proved equivalent at the temporal engine's outputs, and a second product
 proves that the arbiter, the only reader of the engine's address, gives the same outputs and state whatever that
