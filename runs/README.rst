@@ -59,6 +59,9 @@ spread-  global     padding on crowded      -190.7    -9.80     met       n/a   
 trial-1  route      cells                                                                 27 um; not landed
 gr-      global     40% of M2 to M4 in      n/a       n/a       n/a       n/a       n/a   first global route not
 trial-2  route      crowded windows                                                       ended in 68 minutes
+place-   placement  routability mode,       n/a       n/a       n/a       n/a       n/a   no cell inflated
+trial-1             target 1.01 and 0.90                                                  (estimate 0.97); stopped
+and -2
 route-6  detailed   route-5 restarted on    n/a       n/a       n/a       n/a       3     after 43 iterations, all
          route      12 threads                                                            in one strip of the west
                                                                                           temporal channel
@@ -79,7 +82,8 @@ the same database.
 
 Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``
 (grid trials and route-3), ``route4.rst`` (route-4, gr-trial-1), ``route6.rst`` (route-6, spread-trial-1,
-gr-trial-2). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database beside route-6.
+gr-trial-2, place-trial-1 and -2). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+placement trials on its scan database, beside route-6.
 
 Continuous integration
 ----------------------

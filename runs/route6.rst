@@ -18,7 +18,10 @@ Markers after each iteration (0 to 43):
 
 The count fell fast once the router's schedule moved to its guide and stubborn-tile iterations (the 18th on). The
 three markers left from the 32nd iteration on are two M2 shorts between history nets and one M3 spacing marker between
-a history net and VDD at x = 137.70 um.
+a history net and VDD at x = 137.70 um. The router does not stop before its 64th iteration while a marker stands, and
+its stubborn-tile iterations grow: the 43rd took 31 minutes on about six cores. At 20:00, five hours and twenty
+minutes after the start, it had begun its 46th iteration with the three markers. The stage writes its database only at
+the end, so route-6 has no routed database yet, and the rerouting stage has not run.
 
 Where the markers sit
 ---------------------
@@ -56,6 +59,20 @@ Two trials on route-5's ``global_repair.odb``, beside the routing:
   per um2. Its first global route had not ended after 68 minutes on 3 threads and was stopped.
 
 Neither change was landed. Route-6 is routed as route-5 was placed.
+
+The strip is already there after placement. On route-5's placed database the same windows carry 25 to 28 signal pins
+per um2. The global placer places the temporal region on its own, and its cells fill 9% of the region's free area
+(1,326 of 14,261 um2), yet it packs them at the north end of the channels up to the target density of 0.60, and
+repair and legalization then raise that to over 70%. Two placement trials on route-5's scan database tested the
+placer's routability mode:
+
+* place-trial-1 added ``-routability_driven``. The placer's congestion estimate was 0.967 against its target, and it
+  inflated no cell, so the placement would have come out as before. It was stopped after global placement.
+* place-trial-2 also lowered the target to 0.90. The estimate stayed at 0.965 and again no cell was inflated.
+
+The placer's estimate does not see the strip, so the routability mode is no remedy here either. What remains is to
+spread the temporal region along its channels, for instance with a lower density for that region alone, and judge
+it by the pin density of the windows and the setup slack at placement.
 
 Rerouting the last markers
 --------------------------
