@@ -88,8 +88,8 @@ placement trials on its scan database, beside route-6.
 Continuous integration
 ----------------------
 
-Runs ci-8 to ci-12 are ``.ci/run`` on clean clones with an empty home folder, with the bench and the flow to placement
-side by side (``make ci``). Runs ci-8 to ci-11 ran while a run of the full flow used the machine. Run ci-12 is the
+Runs ci-8 to ci-13 are ``.ci/run`` on clean clones with an empty home folder, with the bench and the flow to placement
+side by side (``make ci``). Runs ci-8 to ci-11 and ci-13 ran while a run of the full flow used the machine. Run ci-12 is the
 landing check of 13c8200, made after the session had stopped, which ends every run. Its time is the one
 that the landing reported, and its log was not read.
 
@@ -102,6 +102,8 @@ ci-10  90aaa86     route-5's repair rounds and detailed routing (8 threads)     
 ci-11  8cd5efd     route-5's detailed routing in its late iterations (about 1.5       25 min 19 s
                    cores), with the proof of mutant 106 in CI for the first time
 ci-12  13c8200     nothing                                                            24 min 43 s
+ci-13  a019efb     route-6's late detailed-routing iterations (one to six cores),     27 min 54 s
+                   with proof-106-2's arbiter task in CI for the first time
 =====  ==========  =================================================================  ==============================
 
 The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of
