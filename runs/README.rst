@@ -62,6 +62,11 @@ trial-2  route      crowded windows                                             
 place-   placement  routability mode,       n/a       n/a       n/a       n/a       n/a   no cell inflated
 trial-1             target 1.01 and 0.90                                                  (estimate 0.97); stopped
 and -2
+place-   placement  target density 0.50     -21.6     -3.09     n/a       n/a       n/a   strip unchanged, 25 to 28
+trial-3                                                                                   signal pins per um2
+place-   placement  45% blockages over      -35.7     -17.0     n/a       n/a       n/a   strip unchanged
+trial-4             the channels' north
+                    ends
 route-6  detailed   route-5 restarted on    n/a       n/a       n/a       n/a       3     after 43 iterations, all
          route      12 threads                                                            in one strip of the west
                                                                                           temporal channel
@@ -82,7 +87,7 @@ the same database.
 
 Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``
 (grid trials and route-3), ``route4.rst`` (route-4, gr-trial-1), ``route6.rst`` (route-6, spread-trial-1,
-gr-trial-2, place-trial-1 and -2). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+gr-trial-2, place-trial-1 to -4). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
 placement trials on its scan database, beside route-6.
 
 Continuous integration

@@ -19,8 +19,8 @@ Markers after each iteration (0 to 43):
 The count fell fast once the router's schedule moved to its guide and stubborn-tile iterations (the 18th on). The
 three markers left from the 32nd iteration on are two M2 shorts between history nets and one M3 spacing marker between
 a history net and VDD at x = 137.70 um. The router does not stop before its 64th iteration while a marker stands, and
-its stubborn-tile iterations grow: the 43rd took 31 minutes on about six cores. At 20:00, five hours and twenty
-minutes after the start, it had begun its 46th iteration with the three markers. The stage writes its database only at
+its stubborn-tile iterations grow: the 43rd and 46th took 31 and 35 minutes on about six cores. By 21:40, seven hours
+after the start, it had ended its 50th iteration with the three markers still there. The stage writes its database only at
 the end, so route-6 has no routed database yet, and the rerouting stage has not run.
 
 Where the markers sit
@@ -70,9 +70,26 @@ placer's routability mode:
   inflated no cell, so the placement would have come out as before. It was stopped after global placement.
 * place-trial-2 also lowered the target to 0.90. The estimate stayed at 0.965 and again no cell was inflated.
 
-The placer's estimate does not see the strip, so the routability mode is no remedy here either. What remains is to
-spread the temporal region along its channels, for instance with a lower density for that region alone, and judge
-it by the pin density of the windows and the setup slack at placement.
+The placer's estimate does not see the strip, so the routability mode is no remedy here either.
+
+Place-trial-3 lowered the placer's target density from 0.60 to 0.50 for the whole block. Setup at placement improved
+from -80.5 ps (65.9 ns total) to -21.6 ps (3.1 ns total), but the strip kept 25 to 28 pins per um2 in the same windows.
+Its cells are the history ring's slot-ordering logic: 724 synthesized gates of ``temporal/history`` with the
+``slot_older`` and ``slot_position`` registers. That logic compares every slot with every other, so it clusters
+wherever it is placed, and the channel is only 10 um wide there. A lower density moves the rest of the block, not
+this cluster.
+
+Place-trial-4 kept the target of 0.60 and put partial placement blockages of 45% over the north ends of both temporal
+channels (y = 140 to 212 um) for global placement alone. Setup at placement was -35.7 ps (17.0 ns total), and the
+strip still carried 25 to 28.7 pins per um2 in the same windows. The cluster stays beside the pins of
+``temporal/history/bank[1]`` whatever the density around it.
+
+The strip is therefore set by the slot-ordering logic's structure and the channel's width, not by a placer setting.
+The remedies left are a wider channel at the history macros' upper pins, within the frozen outline, or a change of the
+slot-ordering logic, for which this record is the report that the RTL freeze asks for. Neither was tried. Until then,
+detailed routing stops after 33 iterations (``-droute_end_iter 33``), since route-6 reached its last 3 markers in its
+32nd iteration and its later iterations cost up to half an hour each without removing one, and the rerouting stage
+takes the markers left. Place-trial-3's setup gain at a density of 0.50 is noted for the next run from placement.
 
 Rerouting the last markers
 --------------------------

@@ -24,8 +24,8 @@ to detailed routing, which had not converged when the run was stopped (runs/rout
 detailed routing of route-5's database and brought its markers from 20,980 to 3 by its 32nd iteration, all in one
 strip of the west temporal channel where the placement packs 25 to 28 signal pins per um2 (runs/route6.rst). The
 router keeps iterating to its 64th iteration while a marker stands, so route-6 had no routed database when this was
-written. A new stage routes the nets of the router's last markers again before the repair stage; it has not run yet.
-The new grid and tree have no finished layout and no sign-off.
+written. Detailed routing now stops after 33 iterations, and a new stage routes the nets of the router's last markers
+again before the repair stage; neither has run yet. The new grid and tree have no finished layout and no sign-off.
 
 The table gives the figures of the last whole sign-off, on route-2's layout and grid.
 
@@ -56,7 +56,7 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 | item | state |
 |---|---|
 | sign-off of the new grid and tree | route-6's detailed routing reached 3 markers at its 32nd iteration and was still iterating; rerouting, repair stage, fill, hand-off views and sign-off not yet run on it |
-| crowded strip of the west temporal channel | placement packs the temporal logic at the north end of its channels (25 to 28 signal pins per um2 beside `temporal/history/bank[1]`); padding the cells cost 172 ps of setup and the placer's routability mode does not see the strip (runs/route6.rst) |
+| crowded strip of the west temporal channel | the history ring's slot-ordering logic clusters beside `temporal/history/bank[1]` at 25 to 28 signal pins per um2 in a 10 um channel; padding the cells cost 172 ps of setup, and the placer's routability mode, a density of 0.50 and partial blockages left the strip as it was (runs/route6.rst). A wider channel there or a change of that logic remain |
 | clock slew at sinks | fixed in the tree stage (every sink on a leaf net in route-3 and route-4), not yet judged by sign-off |
 | static IR drop | 1.00% VDD and 1.05% VSS in the grid trials, not yet judged by sign-off |
 | CI time | 24 min 43 s on an idle machine (ci-12); target under 20 minutes. Placement uses 1.6 cores on average, so more threads do not shorten it (ci-trial-1); the remedy is to check the floorplan on the global placement, which splits the placement stage (runs/README.rst) |
