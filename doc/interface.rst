@@ -110,7 +110,9 @@ address  name          type  fields                                             
 0E-11    CONFLICTS     ro    refused table reads of engine 0 to 3 (stream always 0)        0
 =======  ============  ====  ============================================================  ===========
 
-Bits not listed read as 0 and ignore writes. Counters are 32 bits and wrap. A share above 16 acts as 16.
+Bits not listed read as 0 and ignore writes. Counters are 32 bits and wrap. A share above 16 acts as 16. The contention
+level is the larger of ``mem_backpressure`` and the highest level whose threshold ``dq_occupancy`` reaches, so
+thresholds out of order are allowed (with t1 above t2, an occupancy between them gives level 2).
 
 A write reaches the core within 8 ring cycles plus 4 core cycles of its third beat, and a counter read returns a value at
 most 8 ring cycles plus 4 core cycles old. While the core is in reset, and until the core first loads its snapshot after
@@ -141,19 +143,31 @@ its reset pin high.
    * - a candidate set arrives while one is held
      - The new set replaces the held set if the new set has any survivor, and the held set is discarded. Otherwise the
        held set stays.
+   * - a candidate set arrives while no pick is allowed (two requests in the skid buffer, or the window's credit at 0)
+     - The set is held and then treated as above, so while picking is stopped only the newest set with a survivor is
+       kept. No request in the skid buffer is dropped.
+   * - the throttle mask or an engine's accuracy level changes while its candidates wait in stage 8
+     - The mask is applied once, in stage 7. A member of the new or the held set keeps the rank key and hint that it had
+       in stage 7 and can still be picked.
+   * - a pick at the last edge of a throttle window
+     - Allowed on the old window's credit, as at any other edge. At that edge the credit is loaded with the new share
+       and not decremented, so the pick counts against the old window only.
    * - an engine is disabled while its candidates are in the pipeline
      - Its candidates that are not yet picked are dropped from the cycle in which the core's copy of ``CONTROL``
        changes. A request that was already picked is still offered and taken.
    * - a read and a write on one table row
      - The read takes the pending write's data (forwarded), and the table behaves as if the accesses were applied in
        arrival order.
+   * - two records of one page in consecutive cycles in the stream engine
+     - The second record sees the tracker as the first left it. Two records of an untracked page allocate one tracker.
    * - reads and writes of different rows in one bank
      - The read is served and the write parked. When a second write to a different row finds the parked write, the read
        of that cycle is refused. A refused record trains and proposes nothing in that engine and is counted in
        ``CONFLICTS``, and a refused temporal index read also leaves the miss unrecorded.
    * - a history read and pending appends
-     - Reads of a buffered position take the buffered line. When the append buffer is full the history read is refused
-       and counted, and the miss is still recorded.
+     - Reads of a buffered position take the buffered line. When the append buffer is full the history read is refused,
+       and the miss is still recorded. The refusal is counted in ``CONFLICTS`` only if the access had at least one valid
+       position to read.
    * - a sampled demand access and an insertion in one shadow bank
      - The demand access goes first and the insertion waits in its queue. If both name one line, the demand access
        inserts it and the insertion then finds it present (one issued sample, no change). A refused demand lookup in a
@@ -161,23 +175,43 @@ its reset pin high.
    * - an issued request of a sampled set finds the insertion queue full (four entries)
      - The insertion is dropped, even if the head leaves at that edge, and its engine is not charged with an issued
        sample.
+   * - an issued or useful sample at the last edge of an accuracy epoch
+     - The level is measured from the counts registered before that edge. If the counts are cleared at that edge, the
+       sample is the first of the new counts, and otherwise it is added to the kept counts.
    * - two ring writes within one transfer of the configuration crossing
      - The core takes whole copies of the four read-write registers in write order. It can skip a value that a later
        write replaced, but never takes a later write without the earlier ones.
+   * - a ring write and a request or record that uses the register
+     - The core's copies of all four read-write registers change together at one edge of ``clk``. Each use after that
+       edge takes the new values: ``type_mask`` and ``engine_enable`` for a record in the cycle after the edge that
+       samples it, ``hint_level`` for a candidate in stage 7 and for a shadow insertion, ``THRESHOLDS`` and
+       ``MIN_LEVEL`` when the contention level and the engine mask are registered, and ``SHARES`` when the credit is
+       loaded at the last edge of a window. Apart from the engine enables, which act at every stage (see above), nothing
+       computed earlier is recomputed.
    * - a ring read of a read-write register after a write to it
      - Returns the written value at once, while the core may still work with the old value for up to 8 ring cycles plus
        4 core cycles.
    * - a counter copy arriving between the two data beats of a ring read
      - Both halves come from the copy in place when the upper data beat arrived.
+   * - a counted event at the edge at which the core loads its snapshot
+     - The snapshot takes the counts registered before that edge, and the event appears in the next copy.
    * - a ring read during a core reset
      - Returns the last snapshot copied, with ``STATUS.stale`` = 1 once the core's reset has reached the snapshot.
    * - a ring write during a core reset
      - Taken by the ring domain, and reaches the core after the reset. After every core reset the core works with the
        reset values of all read-write registers until the next transfer, at most 8 ring cycles plus 4 core cycles later.
+   * - a ring reset while a configuration transfer is in flight
+     - The core can still complete that transfer with the values written before the reset. The reset values reach it
+       at the next transfer.
    * - an access sampled at edge k + 2 of a core reset
      - Taken and counted in ``ACCESSES``, and the stream engine trains on it. The stride, spatial and temporal engines
-       ignore records until their sweeps end (128, 256 and 256 cycles), and the usefulness tracker ignores sampled
-       demand records for 64 cycles. Records are not held back for them.
+       ignore records until their sweeps end (128, 256 and 256 cycles). The stride engine first trains on the record
+       sampled at edge k + 129, and the spatial and temporal engines on the one sampled at edge k + 257. The usefulness
+       tracker ignores sampled demand records up to edge k + 64 and takes them from edge k + 65. Records are not held
+       back for them.
+   * - an issued request of a sampled set during the shadow-tag sweep
+     - Queued for insertion as usual. The queue head waits for the sweep to end, and a request that finds four entries
+       queued is dropped.
    * - ring beats around a ring reset
      - Beats sampled up to edge k + 1, and beats inside the node at reset, are lost, so their packets come back
        incomplete or not at all. From edge k + 2 the node frames from the first beat with ``ring_in_first`` set and
