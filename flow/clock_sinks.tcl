@@ -164,3 +164,71 @@ proc check_leaf_sinks {block} {
     }
     puts "every register and macro clock pin hangs on a leaf net"
 }
+
+# the buffer that drives a net and the net at its input, or nothing above a clock gate or the port
+proc feeding_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return {}
+    }
+    set buffer [$driver getInst]
+    return [list $buffer [[$buffer findITerm A] getNet]]
+}
+
+# Sinks on buffers of their own, timed once placed.
+# The macro hook-up takes a macro's new buffer to be as fast as the leaf buffer below the chosen net. Driving
+# a macro pin of 25 fF it took 63 ps against about 35 (route-8, temporal/bank[3], sign-off parasitics at SS),
+# so the four index macros came out 3 to 8 ps after the latest flop at SS. The core reset synchronizer's first
+# stage, on a buffer of its own by its port, took 84 ps from its level-4 net and was the latest sink of all,
+# though placement estimates put it inside the flops' range. Each such buffer is timed here, and one whose sink
+# lands in the last quarter of the flops' range or after it is fed from the net above its own, as long as that
+# net is driven by a buffer of the tree. A level up takes 35 to 45 ps off.
+proc raise_late_sinks {block rounds} {
+    set own {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_(macro|sink)_[0-9]+$} [$inst getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            set sink [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+            dict set own [$inst getName] [get_full_name $sink]
+        }
+    }
+    set own_sinks [dict values $own]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set sinks [sink_latencies clk]
+        set late {}
+        dict for {pin corners} $sinks {
+            if {$pin ni $own_sinks && ![string match */macro/clk $pin]} {
+                lappend late [dict get $corners slow max]
+            }
+        }
+        set earliest [tcl::mathfunc::min {*}$late]
+        set latest [tcl::mathfunc::max {*}$late]
+        set bound [expr {$latest - 0.25 * ($latest - $earliest)}]
+        puts [format "round %d: flops %.1f to %.1f ps at the slow corner, own-buffer sinks later than %.1f ps are raised" \
+            $round $earliest $latest $bound]
+        set raised 0
+        dict for {name sink} $own {
+            set latency [dict get $sinks $sink slow max]
+            if {$latency <= $bound} continue
+            set buffer [$block findInst $name]
+            set above [feeding_net [[$buffer findITerm A] getNet]]
+            if {![llength $above]} {
+                puts [format "%-44s %5.1f ps, no buffer of the tree above its net" $sink $latency]
+                continue
+            }
+            set net_above [lindex $above 1]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net_above
+            puts [format "%-44s %5.1f ps, now fed from %s" $sink $latency [$net_above getName]]
+            incr raised
+        }
+        if {!$raised} break
+    }
+    estimate_parasitics -placement
+    set sinks [sink_latencies clk]
+    dict for {name sink} $own {
+        puts [format "%-44s %5.1f ps on %s" $sink [dict get $sinks $sink slow max] \
+            [[[[$block findInst $name] findITerm A] getNet] getName]]
+    }
+}

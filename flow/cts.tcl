@@ -84,16 +84,6 @@ proc leaf_nets {root} {
     return [dict keys $leaves]
 }
 
-# the buffer that drives a net and the net at its input, or nothing above a clock gate or the port
-proc feeding_net {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        return {}
-    }
-    set buffer [$driver getInst]
-    return [list $buffer [[$buffer findITerm A] getNet]]
-}
-
 proc driver_arrival {net} {
     set driver [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
     return [dict get [lindex [dict values [clock_arrival $driver]] 0] slow max]
@@ -150,6 +140,9 @@ dict for {name root} $macro_nets {
     incr index
     puts [format "%-42s from %-40s %5.1f um, about %5.1f ps with insertion" $name [$net getName] $distance $arrival]
 }
+
+# own-buffer sinks, timed
+raise_late_sinks $block 3
 global_connect
 check_leaf_sinks $block
 

@@ -1,8 +1,6 @@
 source flow/corners.tcl
 source flow/routing.tcl
 read_db $build/global_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
@@ -19,6 +17,11 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7*}]
 set_placement_padding -global -left 1 -right 1
 pin_access
 global_route -congestion_iterations 50 -allow_congestion
+
+# constraints on the routes' parasitics, as in the routing stage
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 # the margins of the routing stage
 set setup_margin 40

@@ -1,8 +1,6 @@
 source flow/corners.tcl
 source flow/routing.tcl
 read_db $build/cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
@@ -13,6 +11,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 file delete $build/congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -allow_congestion -verbose
+
+# The constraints are read once the routes are estimated. Their port budgets count from the register nearest
+# the mean clock arrival, chosen when they are read: read on a database without parasitics, they took the
+# core reset synchronizer's first stage, which the extracted routes put 40 ps after the fast corner's mean
+# (route-8), so the flow's hold on input ports was 40 ps better than sign-off's.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 # repair on the global routes
 # The fanout trees that repair_design built at placement (BUFx2 driving 24 loads) were 120 to 170 ps a stage
