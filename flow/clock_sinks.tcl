@@ -120,34 +120,6 @@ proc buffer_sink {block master name pin net x y} {
     $buffer setPlacementStatus PLACED
 }
 
-# A buffer at a clock port, inside the core's south row below the pin, which takes over every load of the
-# port's net. The builder puts the tree's root at the middle of its sinks: on route-10's tree the root of clk
-# stood 167 um north of the pin, and the port's driving cell, a BUFx4, took 101 ps at SS to its input. A
-# BUFx12f at the pin took 24 ps off every sink of clk at SS on placement estimates (root-trial-1).
-proc buffer_clock_port {block port_name master} {
-    set port [$block findBTerm $port_name]
-    set net [$port getNet]
-    set loads [$net getITerms]
-    if {![llength $loads]} {
-        error "clock port $port_name drives nothing"
-    }
-    lassign [$port getFirstPinLocation] found x y
-    if {!$found} {
-        error "clock port $port_name has no placed pin"
-    }
-    set core [$block getCoreArea]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    set first [lindex $loads 0]
-    buffer_sink $block $master port_$port_name $first $net $x $y
-    set output [[[$block findInst clkbuf_port_$port_name] findITerm Y] getNet]
-    foreach iterm [lrange $loads 1 end] {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    puts "$port_name: [llength $loads] loads moved onto a [$master getName] at the pin"
-}
-
 # Hangs every register clock pin that the builder left above the leaves on the nearest leaf of its tree,
 # if that is within a leaf cluster's reach, else on a buffer of its own beside it. The core reset
 # synchronizer's first stage stands by its port, 120 um from the nearest leaf of route-2's tree.

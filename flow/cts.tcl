@@ -48,11 +48,6 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
     -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 -repair_clock_nets
 
-# a buffer at the clock pin
-# The root buffer stands at the middle of the tree's sinks, far from the south-edge pin, and the port's
-# driving cell is weak; the buffer at the pin drives that wire instead.
-buffer_clock_port $block clk [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-
 # registers left above the leaves
 # The builder leaves a few registers far from any cluster on a net that also drives leaf buffers (the
 # core reset synchronizer on route-2, at 140 ps of slew). Each goes onto a leaf net, and the stage stops if
