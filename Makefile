@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: views synth floorplan pdn scan global place cts route global-repair detail detail-gate-bad eco reroute reroute-bad final ci-flow check-floorplan check-floorplan-bad clock-report \
+.PHONY: views synth floorplan pdn scan global place cts route global-repair detail detail-gate-bad eco reroute reroute-bad eco-buffer eco-buffer-bad final ci-flow check-floorplan check-floorplan-bad clock-report \
         clock-report-route clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad channel-cells channel-cells-bad early FORCE
 .DELETE_ON_ERROR:
 
@@ -136,19 +136,40 @@ reroute-bad: $(BUILD)/route.odb
 # Repair on the extracted detailed routes, by threshold swaps that keep every wire
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.sum: $(BUILD)/reroute.odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc \
-	    $(BUILD)/reroute.odb)
+	$(call stamp,flow/eco.tcl flow/eco_timing.tcl flow/eco_apply.tcl flow/corners.tcl flow/setup.tcl constraints/func.sdc \
+	    constraints/common.sdc $(BUILD)/reroute.odb)
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	$(OPENROAD) flow/eco.tcl 2>&1 | $(TIMESTAMP) | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | $(TIMESTAMP) | tee $(BUILD)/eco_apply.log; test $${PIPESTATUS[0]} -eq 0
+
+# Hold buffers on the routed layout, for the misses that threshold swaps cannot mend, and the check after them
+eco-buffer: $(BUILD)/eco_buffer.odb
+$(BUILD)/eco_buffer.sum: $(BUILD)/eco.odb FORCE
+	$(call stamp,flow/eco_buffer.tcl flow/eco_buffer_apply.tcl flow/eco_timing.tcl flow/corners.tcl flow/setup.tcl \
+	    flow/routing.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/eco.odb)
+$(BUILD)/eco_buffer.odb: $(BUILD)/eco_buffer.sum
+	STEP=choose $(OPENROAD) flow/eco_buffer.tcl 2>&1 | $(TIMESTAMP) | tee $(BUILD)/eco_buffer.log; test $${PIPESTATUS[0]} -eq 0
+	NUM_CORES=$(DETAIL_CORES) openroad -no_init -no_splash -threads $(DETAIL_CORES) -exit flow/eco_buffer_apply.tcl 2>&1 | \
+	    $(TIMESTAMP) | tee $(BUILD)/eco_buffer_apply.log; test $${PIPESTATUS[0]} -eq 0
+	STEP=check $(OPENROAD) flow/eco_buffer.tcl 2>&1 | $(TIMESTAMP) | tee $(BUILD)/eco_buffer_check.log; test $${PIPESTATUS[0]} -eq 0
+
+# The hold-buffer stage must refuse an endpoint that the database does not hold.
+eco-buffer-bad: $(BUILD)/eco.odb
+	rm -rf $(BUILD)/eco_buffer_bad
+	mkdir -p $(BUILD)/eco_buffer_bad
+	ln -s $(abspath $(VIEWS)) $(BUILD)/eco_buffer_bad/views
+	ln -s $(abspath $(BUILD)/eco.odb) $(BUILD)/eco_buffer_bad/eco.odb
+	echo 'temporal/no_such_flop/SI' > $(BUILD)/eco_buffer_bad/eco_buffers.txt
+	! BUILD=$(BUILD)/eco_buffer_bad $(OPENROAD) flow/eco_buffer_apply.tcl > $(BUILD)/eco_buffer_bad.log 2>&1
+	grep -q "endpoint temporal/no_such_flop/SI is not one pin of the database" $(BUILD)/eco_buffer_bad.log
 
 # The GDS is streamed by the flow's KLayout script, which finds the LEFs relative to the DEF, so the DEF is
 # written into the flow's results folder. The clock tree and repair add SLVT cells, which synthesis does not
 # use, so the stream step is given all three flavours.
 FINAL_DEF = $(SYNTH_RESULTS)/6_final.def
 final: $(BUILD)/final.gds
-$(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
-	$(call stamp,flow/final.tcl flow/setup.tcl $(BUILD)/eco.odb)
+$(BUILD)/final.sum: $(BUILD)/eco_buffer.odb FORCE
+	$(call stamp,flow/final.tcl flow/setup.tcl $(BUILD)/eco_buffer.odb)
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	@mkdir -p $(SYNTH_RESULTS)
 	FINAL_DEF=$(FINAL_DEF) $(OPENROAD) flow/final.tcl 2>&1 | $(TIMESTAMP) | tee $(BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0
@@ -268,7 +289,7 @@ bench:
 # on the final layout. Every check runs even when an earlier one fails.
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad \
               channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad detail-gate-bad \
-              reroute-bad
+              reroute-bad eco-buffer-bad
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 # The hand-off views are built first, since sign-off compares the committed release views with them.
@@ -284,7 +305,8 @@ release:
 
 # The release views are copies of the hand-off views of the release run, committed so that the integrator
 # has them without a run; each file names its generator in its header.
-RELEASE_VIEWS := prefetch_coordinator.lef prefetch_coordinator_ss.lib prefetch_coordinator_ff.lib clock_report.txt
+RELEASE_VIEWS := prefetch_coordinator.lef prefetch_coordinator_ss.lib prefetch_coordinator_ss_min.lib prefetch_coordinator_ff.lib \
+                 prefetch_coordinator_ff_min.lib clock_report.txt
 release-views: $(HANDOFF)/SHA256SUMS
 	mkdir -p release
 	cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) release/
