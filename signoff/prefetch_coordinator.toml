@@ -75,3 +75,15 @@ reason = "the ring side holds the configuration word still while the request is 
 scheme = "qualified"
 from = ["ring.counters.snapshot_valid", "ring.counters.snapshot_count", "ring.counters.snapshot_status"]
 reason = "the core holds the snapshot still from its acknowledge until the next request, and the ring side takes it only on the synchronized acknowledge"
+
+# The release views: copies of the hand-off views of the release run (make release-views), each naming its
+# generator in its header
+[[rebuilt]]
+committed = "release/prefetch_coordinator.lef"
+built = "build/flow/handoff/prefetch_coordinator.lef"
+[[rebuilt]]
+committed = "release/prefetch_coordinator_*.lib"
+built = "build/flow/handoff/prefetch_coordinator_*.lib"
+[[rebuilt]]
+committed = "release/clock_report.txt"
+built = "build/flow/handoff/clock_report.txt"
