@@ -89,6 +89,33 @@ ci-      placement  two stages, CI on the   -28.2     -12.9     n/a       n/a   
 split               legal global                                                          repair; 4 threads beside
                     placement, target                                                     route-7
                     density 0.50
+eco-     repair     port budgets on the     met       0         -3.0 ps   n/a       n/a   8 threshold swaps; 2
+trial-1  stage      extracted routes, on                                                  endpoints left
+                    route-8's reroute
+tree-    clock      own-buffer sinks in     n/a       n/a       n/a       n/a       n/a   insertion 380.2 ps, skew
+trial-1  tree       the last twentieth                                                    56.2 ps at SS on placement
+                    raised, on route-8's                                                  estimates; 3,133 hold
+                    placement                                                             buffers
+route-9  clock      last quarter raised;    -11.6     n/a       -2.8 ps   n/a       n/a   1,941 hold buffers; SLVT
+         tree       budgets on estimated                                                  1.5%; insertion 387.8 ps
+                    routes                                                                on placement estimates
+route-9  global     as route-8              met       0         met       0         n/a   repair rounds clean in one
+         route                                                                            round
+route-9  detailed   0 markers after 5       n/a       n/a       -6.1 ps   n/a       0     3 h 15 min from the
+         route      iterations                                                            sources to the GDS
+route-9  repair     5 threshold swaps,      met       0         met       n/a       0     signoff-8: hold met in
+         stage      fast-only budgets                                                     both modes; insertion
+                    checked                                                               353.2 ps at SS
+root-    clock      BUFx12f at the          n/a       n/a       n/a       n/a       n/a   insertion 364.4 ps against
+trial-1  tree       ``clk`` pin                                                           387.8 on placement
+                                                                                          estimates
+route-   repair     route-9 again, new      +13.0     0         +0.3 ps   n/a       0     signoff-9: SIGNOFF PASS;
+10       stage      machine                                                               insertion 353.2 ps at SS,
+                                                                                          1 h 25 min to the GDS
+route-   repair     root-trial-1 through    met       0         -0.6 ps   n/a       0     insertion 358.5 ps at SS,
+11       stage      the whole flow                                                        skew 78.4 ps; taken out
+eco-     hold       one BUFx2 on route-     met       0         met       n/a       0     22 minutes of routing on
+trial-2  buffers    11's last miss                                                        8 threads
 =======  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
@@ -107,7 +134,8 @@ the same database.
 Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``
 (grid trials and route-3), ``route4.rst`` (route-4, gr-trial-1), ``route6.rst`` (route-6, spread-trial-1,
 gr-trial-2, place-trial-1 to -4), ``route8.rst`` (strip trials, ci-split, route-8, tree trials, hold-trial-1,
-signoff-7 and own-checks-3). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+signoff-7 and own-checks-3), ``route9.rst`` (eco-trial-1, tree-trial-1, route-9, signoff-8), ``route10.rst``
+(root-trial-1, route-10, route-11 and their sign-off runs). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
 placement trials on its scan database, beside route-6.
 
 Continuous integration

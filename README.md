@@ -7,46 +7,44 @@ issues at most one prefetch request per cycle to the miss queue, throttled by de
 backpressure. It is one flat ASAP7 block at 900 MHz with 18 SRAM macros, taken from SystemVerilog through
 OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
-<img src="runs/route_8.png" width="300" alt="routed block: SRAM macros in grey, cells coloured by unit, north-east keep-out in red">
+<img src="runs/route_10.png" width="300" alt="routed block: SRAM macros in grey, cells coloured by unit, north-east keep-out in red">
 
-The picture is the routed block of run route-8: history and index macros in the east band with the temporal logic
-(red) in their channels and in the pocket between the index macros, stride banks north-west, spatial banks
-south-west, shadow-tag macros beside the arbiter (blue), and the north-east keep-out in red. Stacked macros stand
-1 um apart.
+The picture is the routed block of run route-10, the release's layout: history and index macros in the east band with
+the temporal logic (red) in their channels, stride banks north-west, spatial banks south-west, shadow-tag macros
+beside the arbiter (blue), and the north-east keep-out in red. Stacked macros stand 1 um apart.
 
 ## Status
 
-The design is not signed off yet. The whole sign-off of route-8's layout (run signoff-7, flow of e0af69a) ends in
-SIGNOFF FAIL. Its one miss in the design is hold at the fast corner on two scan-in paths, by 2.7 ps. Its other two
-failed checks only asked for route-2's four pending rows to be removed, since nothing fails under them now, and they
-are removed. The project's clock report fails its insertion limit (364.0 ps against 350). Everything else that signoff-5 failed on route-2 now passes: the clock slew
-at the sinks and the static IR drop, with the redesigned upper grid and every sink on a leaf net.
+The whole sign-off of route-10's layout (run signoff-9, flow of 913e812) ends in **SIGNOFF PASS**, in function and
+scan shift at SS, TT and FF. The block is still not signed off at all its targets: the project's own clock report
+fails its insertion limit at SS, 353.2 ps against 350, after three different attempts (runs/route10.rst), and this
+stays in `signoff/pending`. Every other own check passes on that layout: floorplan and scan, skew, hold-buffer area,
+Vt mix, cells in the temporal channels, scan shift through every chain and the four-state reset simulation.
 
-Route-8 is the first layout of the floorplan with hard placement blockages over the temporal macros, which removed the
-crowded strip that had held detailed routing of route-5 and route-6 for hours (runs/route6.rst, runs/route8.rst).
-Its detailed routing ended with 0 markers after 71 minutes on 12 threads, and the whole flow from the synthesized
-netlist to the GDS took 3 h 10 min.
+Release 1.0 is being built from route-10's flow: `make release` on a clean clone of 42ab19d, with route-10's
+views committed in `release/` and signoff-9's figures in `runs/signoff.csv`. Until its result is recorded here, the
+views in `release/` are route-10's, and the block is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.111 ns, met at SS, TT, FF | +6.7 ps at SS, +173.2 ps at TT, +220.2 ps at FF, extracted | signoff-7 |
-| hold | met at SS, TT, FF | +17.6 ps at SS, +9.2 ps at TT, -2.7 ps at FF on 2 scan-in paths, open; both modes | signoff-7 |
-| scan shift setup | met | +5,512.8 ps at SS, +5,612.2 ps at TT, +5,659.2 ps at FF | signoff-7 |
-| issue rate, sustained workload | 100 per 100 cycles | 100 | signoff-7 (`+test=workload`) |
-| latency without contention | at most 9 cycles | 8 | signoff-7 (`+test=latency`) |
-| clock skew | at most 80 ps | 79.3 ps at SS, 72.8 ps at FF, macro pins with their insertion | own-checks-3 |
-| insertion delay | at most 350 ps | 364.0 ps at SS, open; 268.3 ps at FF | own-checks-3 |
-| clock slew at sinks | at most 60 ps | met | signoff-7 |
-| hold buffers | under 10% of cell area | 7.99% (9,664 cells) | own-checks-3 |
-| starting utilization | 52% | 52.0% (core 217.57 x 261.09 um) | route-8 |
-| cells | about 50,000 | 55,641 at synthesis, 51,600 after placement repair, 62,925 logic cells in the final layout | signoff-7, own-checks-3 |
-| SLVT share | at most 25% of cells | 3.25% | own-checks-3 |
-| static IR drop | 2% per rail | VDD 1.14% (8.0 mV), VSS 1.10% (7.7 mV) | signoff-7 |
-| DRC | no class beyond a stock block's | 0 in the judged rules (125 of the die's 621 windows); 0 router markers | signoff-7, route-8 |
-| LVS | clean | clean | signoff-7 |
-| line and branch coverage | 90% | 99.8% and 99.7% with the same bench; passed again in signoff-7 | signoff-5, signoff-7 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivors of signoff-7 are mutant 23, proved equal (bench-3), and mutant 106, proved equivalent at the temporal engine's outputs and through the arbiter (proof-106-2) | bench-4, signoff-7 |
-| power, workload | | 99.9 mW | signoff-7 |
+| core clock, setup | 1.111 ns, met at SS, TT, FF | +13.0 ps at SS, +172.7 ps at TT, +230.0 ps at FF, extracted | signoff-9 |
+| hold | met at SS, TT, FF | +31.2 ps at SS, +15.9 ps at TT, +0.3 ps at FF; both modes | signoff-9 |
+| scan shift setup | met | +5,499.7 ps at SS, +5,611.7 ps at TT, +5,669.0 ps at FF | signoff-9 |
+| issue rate, sustained workload | 100 per 100 cycles | 100 | signoff-9 (`+test=workload`) |
+| latency without contention | at most 9 cycles | 8 | signoff-9 (`+test=latency`) |
+| clock skew | at most 80 ps | 71.2 ps at SS, 66.0 ps at FF, macro pins with their insertion | route-10 (own checks) |
+| insertion delay | at most 350 ps | 353.2 ps at SS, open; 260.1 ps at FF | route-10 (own checks) |
+| clock slew at sinks | at most 60 ps | 27.9 ps | signoff-9 |
+| hold buffers | under 10% of cell area | 5.09% (5,972 cells) | route-10 (own checks) |
+| starting utilization | 52% | 52.0% (core 217.57 x 261.09 um) | route-10 |
+| cells | about 50,000 | 55,641 at synthesis, 51,600 after placement repair, 59,252 placed in the final layout | signoff-9, route-10 |
+| SLVT share | at most 25% of cells | 3.36% | route-10 (own checks) |
+| static IR drop | 2% per rail | VDD 0.98% (6.88 mV), VSS 0.89% (6.25 mV) | signoff-9 |
+| DRC | no class beyond a stock block's | 0 in the deck's 258 rules; 0 router markers | signoff-9, route-10 |
+| LVS | clean | clean | signoff-9 |
+| line and branch coverage | 90% | 99.8% and 99.7% | signoff-9 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivors are mutant 23, proved equal (bench-3), and mutant 106, proved equivalent at the temporal engine's outputs and through the arbiter (proof-106-2) | bench-4, signoff-9 |
+| power, workload | | 99.6 mW at TT | signoff-9 |
 
 Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are estimates.
 
@@ -54,12 +52,12 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 
 | item | state |
 |---|---|
-| hold at FF | -2.7 ps on two scan-in paths (`scan_in[2]` to the SI pins in `spatial/bank[3].controller`), both modes (signoff-7). Sign-off takes the port budget's reference register at the fast corner alone; the repair stage times both corners in one session and saw these paths met. Listed in `signoff/pending` |
-| clock insertion | 364.0 ps at SS against 350 (own-checks-3); skew 79.3 ps against 80. The builder pads every branch up to the deepest gated tree, and on route-8 the placement blockages cost 12 ps at the latest flop; they now come off after global placement (c40ffca, not yet through a whole run). Tree trials and cause in runs/route8.rst |
-| hold repair time at global route | 57 minutes of route-8's routing stage; a tree-stage hold margin of 15 ps cut it to 8 minutes but doubled the hold buffers (hold-trial-1) and was not taken |
-| CI time | met: 15 min 41 s in ci-15 on an idle machine and 13 min 34 s in ci-14 beside route-8's clock tree stage, since CI now stops after the legal global placement |
-| release 1.0 | not built, since no layout is signed off; the hand-off views of route-8 pass the view check, but `make handoff` stops on the clock report's insertion miss |
-| duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body, and the proof's arbiter product repeats the arbiter's ports, which a two-copy product needs. The flow's repeated routing reports and sink buffers were merged when placement was rerun |
+| clock insertion | 353.2 ps at SS against 350 (route-10); skew 71.2 ps against 80. The builder pads the flops' tree to its deepest gated branch, and the stretch from the pin to the root lies ahead of every sink. Three attempts missed: route-8 364.0 ps, route-9 and route-10 353.2 ps, route-11 358.5 ps with a buffer at the pin, which placement estimates had put 24 ps earlier (runs/route10.rst). Listed in `signoff/pending` |
+| hold margin at FF | +0.3 ps at FF on a scan hop into `temporal/bank[0].controller` (signoff-9): met, with no margin. The new hold-buffer stage mends what stays under 0 ps after the threshold swaps, and did so on route-11 (eco-trial-2); it adds no margin where the swaps reach 0 |
+| hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database; the crafted bad case in `make own-checks` covers only the apply step's unknown endpoint |
+| hold repair time at global route | route-8's routing stage spent 57 minutes in hold repair on the old machine; a tree-stage hold margin of 15 ps cut it to 8 minutes but doubled the hold buffers (hold-trial-1) and was not taken |
+| CI time | met: 15 min 41 s in ci-15 on an idle machine; the landing run of 42ab19d is recorded in runs/README.rst |
+| duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body, and the proof's arbiter product repeats the arbiter's ports, which a two-copy product needs |
 
 Mutant 106 is not caught by any test. It is proved equivalent at the temporal engine's outputs, and a second product
 proves that the arbiter, the only reader of the engine's address, gives the same outputs and state whatever that
@@ -108,14 +106,18 @@ only in `make final`. `.ci/run` calls it on a clean checkout.
 
 `make signoff` rebuilds the block from the sources to the GDS (`make final`: synthesis, floorplan, grid, scan,
 placement, tree, global route, repair rounds on the global routes, detailed route, the repair stage on the extracted
-routes, fill and the stream), builds the hand-off views (`make handoff`), runs the whole `signoff run`, and then the project's own checks on the final layout
+routes, hold buffers on the routed layout for what the repair stage leaves, fill and the stream), builds the hand-off
+views (`make handoff`), runs the whole `signoff run`, and then the project's own checks on the final layout
 (doc/verification.rst): floorplan, clock report on extracted routes, sinks on leaf nets, Vt mix, cells in the temporal
-channels, scan shift through every chain, the four-state reset simulation, the repair stage's guards and the view
-check, each with its bad-input case. On route-8 the flow took two hours from synthesis to the end of the repair
-rounds on the global routes, 76 minutes of it in the routing stage, and detailed routing runs on 12 threads
-(runs/route8.rst). The whole sign-off run took 33 minutes on route-2's layout (signoff-5). `make release` is the same run under sign-off's release bars, and `make release-views` copies the
-release run's abstract, timing models and clock report into `release/`.
+channels, scan shift through every chain, the four-state reset simulation, the repair stages' guards and the view
+check, each with its bad-input case. On route-10 the flow took 1 h 25 min from synthesis to the GDS, 20 minutes of it
+in detailed routing on 12 threads, about 28 GB at its peak, and signoff-9 took 22 minutes on 6 threads
+(runs/route10.rst). `make release` is the same run under sign-off's release bars, and `make release-views` copies
+the release run's abstract, timing models and clock report into `release/`, where sign-off's `rebuilt` check compares
+them with what the run builds. The hand-off stops on the clock report's insertion miss after it has written every
+view but the GDS copy and SHA256SUMS, so `check-views` is not remade in `make signoff` while the miss stands; the view
+check was run by hand on route-10's views (runs/route10.rst).
 
-Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `route`, `global-repair`, `detail`, `final`, `eco`, `handoff`,
+Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `route`, `global-repair`, `detail`, `final`, `eco`, `eco-buffer`, `handoff`,
 `picture`, `clock-report`, `model`, `bench`. A stage reruns when the content of its inputs changes. `NUM_CORES` (8)
 pins the thread count, so runs repeat exactly.
