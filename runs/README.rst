@@ -161,6 +161,8 @@ ci-14  b9b6c56     route-8's clock tree stage (8 threads); CI stops after the le
                    global placement
 ci-15  963c6fc     nothing; the blockages over the temporal macros come off after      15 min 41 s
                    global placement
+ci-16  42ab19d     the release run's synthesis and placement (8 threads), on the       7 min 28 s
+                   new, faster machine
 =====  ==========  =================================================================  ==============================
 
 The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of
