@@ -41,6 +41,9 @@ target                               what is checked                            
 ``eco`` (``flow/eco_apply.tcl``)     each swap keeps footprint and pin shapes,  ``eco-bad``: a swapped cell moved,
                                      no net's wires change, every pin of a      a swap to another size, and a
                                      swapped cell meets a wire of its net       swapped cell's net without wires
+``eco-buffer``                       setup and hold met after the hold          ``eco-buffer-bad``: an endpoint
+(``flow/eco_buffer*.tcl``)           buffers; no other cell moves while they    that the database does not hold
+                                     are legalized; no marker or unrouted net
 ``check-views``                      ports of LEF, Liberty and netlist equal    ``check-views-bad``: an abstract
                                      the RTL top's; LEF size equals the frozen  with an M3 obstruction in the
                                      die; keep-out open on M1 to M4; Liberty    keep-out
@@ -80,6 +83,19 @@ the wire of the net driven by the first swapped cell is removed. The first and t
 the pin rule was added, because the wire comparison only sees changes made by the swaps themselves. No input was found
 for which the swaps change a wire, so that comparison has not failed on a crafted input, and a wire lost on a net
 away from the swapped cells still passes the apply step.
+
+Hold buffers on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold-buffer stage (``flow/eco_buffer.tcl`` and ``flow/eco_buffer_apply.tcl``) runs after the threshold swaps.
+Its first step lists the endpoints still under 0 ps at FF with the fast-only port budgets, and stops if one keeps
+less than 60 ps of setup. The apply step puts a BUFx2 in RVT beside each listed pin with every other cell locked,
+stops if any other cell moved, if the count of cells is not the old count plus the buffers, or if a listed endpoint
+is not a pin of the database, and stops again when the routes leave a marker or a net without wires. A last step
+times the buffered layout and stops unless setup and hold are met. ``make eco-buffer-bad`` lists an endpoint that
+the database does not hold and requires the apply step to stop and say so. The last step stopped once on route-11's
+unbuffered database, which had one endpoint at -0.6 ps (``runs/route10.rst``); that case is not part of
+``make own-checks``, and the rules on moved cells and on the count of cells have not been seen to fail.
 
 The tree builder leaves a few registers far from every cluster on a net that also drives leaf buffers. On route-2
 these included both flops of the core reset synchronizer, whose clock pins then saw 140 ps of slew. The tree stage
