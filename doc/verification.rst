@@ -42,7 +42,7 @@ target                               what is checked                            
                                      no net's wires change, every pin of a      a swap to another size, and a
                                      swapped cell meets a wire of its net       swapped cell's net without wires
 ``eco-buffer``                       setup and hold met after the hold          ``eco-buffer-bad``: an endpoint
-(``flow/eco_buffer*.tcl``)           buffers; no other cell moves while they    that the database does not hold
+                                     buffers; no other cell moves while they    that the database does not hold
                                      are legalized; no marker or unrouted net
 ``check-views``                      ports of LEF, Liberty and netlist equal    ``check-views-bad``: an abstract
                                      the RTL top's; LEF size equals the frozen  with an M3 obstruction in the
