@@ -100,3 +100,16 @@ The check step was seen to fail on a bad input: run on route-11's unbuffered dat
 endpoints under 0 ps at FF". The apply step's bad case (``make eco-buffer-bad``, an endpoint that the database does
 not hold) stops with "endpoint temporal/no_such_flop/SI is not one pin of the database", seen on route-11's database.
 On route-10's layout the stage lists no endpoint and writes the database unchanged.
+
+The latest sink of route-10
+---------------------------
+
+On route-10's final database with its hand-off parasitics, the latest sink at SS is
+``temporal/bank[1].controller/parked_data[25]`` at 353.2 ps. Its clock passes the root buffer (119.1 ps at its output),
+one level above the temporal gate (152.5), the gate (182.0), three levels of the gate's tree (214.3, 253.6 and
+304.7 ps) and the leaf buffer ``clkbuf_leaf_34`` (378.4 ps late at its output). The last step, 74 ps, is twice the
+others. The level-3 net above it drives 14 leaf buffers, every one a BUFx24, spread from x = 133 to 166 um, and the leaf
+buffer stands at x = 139.9 um while this flop and its neighbour ``forward_data_q[24]`` lie 15 um east of it at
+x = 154 um, beside the leaf buffers of other clusters. No macro buffer hangs on these nets. The builder took BUFx24 for
+every buffer of the tree, so each upper net carries the largest input load the list allows. Leaf buffers of a smaller
+drive and upper nets of fewer loads are the next attempt at the insertion; neither was run in this pass.

@@ -52,7 +52,7 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 
 | item | state |
 |---|---|
-| clock insertion | 353.2 ps at SS against 350 (route-10); skew 71.2 ps against 80. The builder pads the flops' tree to its deepest gated branch, and the stretch from the pin to the root lies ahead of every sink. Three attempts missed: route-8 364.0 ps, route-9 and route-10 353.2 ps, route-11 358.5 ps with a buffer at the pin, which placement estimates had put 24 ps earlier (runs/route10.rst). Listed in `signoff/pending` |
+| clock insertion | 353.2 ps at SS against 350 (route-10); skew 71.2 ps against 80. The builder pads the flops' tree to its deepest gated branch, and the stretch from the pin to the root lies ahead of every sink. Three attempts missed: route-8 364.0 ps, route-9 and route-10 353.2 ps, route-11 358.5 ps with a buffer at the pin, which placement estimates had put 24 ps earlier. The latest sink's last stage takes 74 ps, below a level-3 net that drives 14 BUFx24 leaf buffers; smaller leaf buffers and lighter upper nets were not tried (runs/route10.rst). Listed in `signoff/pending` |
 | hold margin at FF | +0.3 ps at FF on a scan hop into `temporal/bank[0].controller` (signoff-9): met, with no margin. The new hold-buffer stage mends what stays under 0 ps after the threshold swaps, and did so on route-11 (eco-trial-2); it adds no margin where the swaps reach 0 |
 | hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database; the crafted bad case in `make own-checks` covers only the apply step's unknown endpoint |
 | hold repair time at global route | route-8's routing stage spent 57 minutes in hold repair on the old machine; a tree-stage hold margin of 15 ps cut it to 8 minutes but doubled the hold buffers (hold-trial-1) and was not taken |
