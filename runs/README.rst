@@ -116,6 +116,9 @@ route-   repair     root-trial-1 through    met       0         -0.6 ps   n/a   
 11       stage      the whole flow                                                        skew 78.4 ps; taken out
 eco-     hold       one BUFx2 on route-     met       0         met       n/a       0     22 minutes of routing on
 trial-2  buffers    11's last miss                                                        8 threads
+release- release    ``make release`` on     +13.0     0         +0.3 ps   n/a       0     SIGNOFF PASS under the
+1        run        42ab19d, empty build                                                  release bars; route-10
+                                                                                          rebuilt exactly
 =======  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
@@ -135,7 +138,7 @@ Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``, ``
 (grid trials and route-3), ``route4.rst`` (route-4, gr-trial-1), ``route6.rst`` (route-6, spread-trial-1,
 gr-trial-2, place-trial-1 to -4), ``route8.rst`` (strip trials, ci-split, route-8, tree trials, hold-trial-1,
 signoff-7 and own-checks-3), ``route9.rst`` (eco-trial-1, tree-trial-1, route-9, signoff-8), ``route10.rst``
-(root-trial-1, route-10, route-11 and their sign-off runs). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+(root-trial-1, route-10, signoff-9, route-11, eco-trial-2 and release-1). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
 placement trials on its scan database, beside route-6.
 
 Continuous integration

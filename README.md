@@ -21,30 +21,32 @@ fails its insertion limit at SS, 353.2 ps against 350, after three different att
 stays in `signoff/pending`. Every other own check passes on that layout: floorplan and scan, skew, hold-buffer area,
 Vt mix, cells in the temporal channels, scan shift through every chain and the four-state reset simulation.
 
-Release 1.0 is being built from route-10's flow: `make release` on a clean clone of 42ab19d, with route-10's
-views committed in `release/` and signoff-9's figures in `runs/signoff.csv`. Until its result is recorded here, the
-views in `release/` are route-10's, and the block is not signed off.
+Release 1.0 is run release-1: `make release` on a clean clone of 42ab19d with an empty build folder. It rebuilt
+route-10's layout exactly and ended in **SIGNOFF PASS** under sign-off's release bars (30 checks passed, among them
+lock, record and rebuilt, which found the committed views in `release/` equal to the ones it built). Its figures equal
+signoff-9's in the table below. The project's own clock report fails the insertion limit on that layout, so release 1.0
+is not signed off at all its targets.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.111 ns, met at SS, TT, FF | +13.0 ps at SS, +172.7 ps at TT, +230.0 ps at FF, extracted | signoff-9 |
-| hold | met at SS, TT, FF | +31.2 ps at SS, +15.9 ps at TT, +0.3 ps at FF; both modes | signoff-9 |
-| scan shift setup | met | +5,499.7 ps at SS, +5,611.7 ps at TT, +5,669.0 ps at FF | signoff-9 |
-| issue rate, sustained workload | 100 per 100 cycles | 100 | signoff-9 (`+test=workload`) |
-| latency without contention | at most 9 cycles | 8 | signoff-9 (`+test=latency`) |
-| clock skew | at most 80 ps | 71.2 ps at SS, 66.0 ps at FF, macro pins with their insertion | route-10 (own checks) |
-| insertion delay | at most 350 ps | 353.2 ps at SS, open; 260.1 ps at FF | route-10 (own checks) |
-| clock slew at sinks | at most 60 ps | 27.9 ps | signoff-9 |
-| hold buffers | under 10% of cell area | 5.09% (5,972 cells) | route-10 (own checks) |
+| core clock, setup | 1.111 ns, met at SS, TT, FF | +13.0 ps at SS, +172.7 ps at TT, +230.0 ps at FF, extracted | signoff-9, release-1 |
+| hold | met at SS, TT, FF | +31.2 ps at SS, +15.9 ps at TT, +0.3 ps at FF; both modes | signoff-9, release-1 |
+| scan shift setup | met | +5,499.7 ps at SS, +5,611.7 ps at TT, +5,669.0 ps at FF | signoff-9, release-1 |
+| issue rate, sustained workload | 100 per 100 cycles | 100 | signoff-9, release-1 (`+test=workload`) |
+| latency without contention | at most 9 cycles | 8 | signoff-9, release-1 (`+test=latency`) |
+| clock skew | at most 80 ps | 71.2 ps at SS, 66.0 ps at FF, macro pins with their insertion | route-10, release-1 (own checks) |
+| insertion delay | at most 350 ps | 353.2 ps at SS, open; 260.1 ps at FF | route-10, release-1 (own checks) |
+| clock slew at sinks | at most 60 ps | 27.9 ps | signoff-9, release-1 |
+| hold buffers | under 10% of cell area | 5.09% (5,972 cells) | route-10, release-1 (own checks) |
 | starting utilization | 52% | 52.0% (core 217.57 x 261.09 um) | route-10 |
 | cells | about 50,000 | 55,641 at synthesis, 51,600 after placement repair, 59,252 placed in the final layout | signoff-9, route-10 |
-| SLVT share | at most 25% of cells | 3.36% | route-10 (own checks) |
-| static IR drop | 2% per rail | VDD 0.98% (6.88 mV), VSS 0.89% (6.25 mV) | signoff-9 |
+| SLVT share | at most 25% of cells | 3.36% | route-10, release-1 (own checks) |
+| static IR drop | 2% per rail | VDD 0.98% (6.88 mV), VSS 0.89% (6.25 mV) | signoff-9, release-1 |
 | DRC | no class beyond a stock block's | 0 in the deck's 258 rules; 0 router markers | signoff-9, route-10 |
-| LVS | clean | clean | signoff-9 |
-| line and branch coverage | 90% | 99.8% and 99.7% | signoff-9 |
+| LVS | clean | clean | signoff-9, release-1 |
+| line and branch coverage | 90% | 99.8% and 99.7% | signoff-9, release-1 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivors are mutant 23, proved equal (bench-3), and mutant 106, proved equivalent at the temporal engine's outputs and through the arbiter (proof-106-2) | bench-4, signoff-9 |
-| power, workload | | 99.6 mW at TT | signoff-9 |
+| power, workload | | 99.6 mW at TT | signoff-9, release-1 |
 
 Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are estimates.
 
