@@ -166,6 +166,7 @@ ci-15  963c6fc     nothing; the blockages over the temporal macros come off afte
                    global placement
 ci-16  42ab19d     the release run's synthesis and placement (8 threads), on the       7 min 28 s
                    new, faster machine
+ci-17  ae07c90     nothing                                                            6 min 57 s
 =====  ==========  =================================================================  ==============================
 
 The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of

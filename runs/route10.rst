@@ -104,15 +104,15 @@ On route-10's layout the stage lists no endpoint and writes the database unchang
 Release-1
 ---------
 
-Release-1 is ``make release NUM_CORES=8`` on a clean clone of 42ab19d with an empty build folder, which runs the
-whole flow, the hand-off, ``signoff run --release`` and the project's own checks. 42ab19d holds route-10's flow with the
+Release-1 is ``make release NUM_CORES=8`` on a clean clone of 42ab19d with an empty build folder, which runs the whole
+flow, the hand-off, ``signoff run --release`` and the project's own checks. 42ab19d holds route-10's flow with the
 hold-buffer stage added, route-10's views in ``release/`` under [[rebuilt]], and signoff-9's figures in
 ``signoff.csv``. The flow repeated route-10 exactly: the same five threshold swaps, no endpoint for the hold-buffer
 stage, whose check read setup and hold met, and hand-off views equal byte for byte to the committed ones. Sign-off
 ended in **SIGNOFF PASS** under the release bars, 30 checks passed (lock, rebuilt with 6 of 6 views equal, record with
 18 of 18 figures within their bounds, and every check of signoff-9), with frozen, antenna, levels and faults not
-applicable. Its slack, IR, DRC, LVS and power figures equal signoff-9's. The flow took 1 h 35 min to the GDS (17:07 to 18:42), the
-sign-off run 16 minutes on 8 threads.
+applicable. Its slack, IR, DRC, LVS and power figures equal signoff-9's. The flow took 1 h 35 min to the GDS (17:07 to
+18:42), the sign-off run 16 minutes on 8 threads.
 
 The own checks gave route-10's results again: the clock report failed insertion only (353.2 ps at SS), hold buffers
 5.09%, SLVT 3.36%, no cell of another unit in the temporal channels, scan shift and the four-state reset passed, and

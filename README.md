@@ -58,7 +58,7 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 | hold margin at FF | +0.3 ps at FF on a scan hop into `temporal/bank[0].controller` (signoff-9): met, with no margin. The new hold-buffer stage mends what stays under 0 ps after the threshold swaps, and did so on route-11 (eco-trial-2); it adds no margin where the swaps reach 0 |
 | hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database; the crafted bad case in `make own-checks` covers only the apply step's unknown endpoint |
 | hold repair time at global route | route-8's routing stage spent 57 minutes in hold repair on the old machine; a tree-stage hold margin of 15 ps cut it to 8 minutes but doubled the hold buffers (hold-trial-1) and was not taken |
-| CI time | met: 7 min 28 s in ci-16 on 42ab19d, beside the release run, on the new machine; 15 min 41 s in ci-15 on the old one |
+| CI time | met: 6 min 57 s in ci-17 on ae07c90 and 7 min 28 s in ci-16 on 42ab19d, beside the release run, on the new machine; 15 min 41 s in ci-15 on the old one |
 | duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body, and the proof's arbiter product repeats the arbiter's ports, which a two-copy product needs |
 
 Mutant 106 is not caught by any test. It is proved equivalent at the temporal engine's outputs, and a second product
