@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: views synth floorplan pdn scan global place cts route global-repair detail detail-gate-bad eco reroute reroute-bad eco-buffer eco-buffer-bad final ci-flow check-floorplan check-floorplan-bad clock-report \
+.PHONY: views synth floorplan pdn scan global place cts route global-repair detail detail-gate-bad eco reroute reroute-bad eco-buffer eco-buffer-bad eco-buffer-moved-bad eco-buffer-count-bad final ci-flow check-floorplan check-floorplan-bad clock-report \
         clock-report-route clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad channel-cells channel-cells-bad early FORCE
 .DELETE_ON_ERROR:
 
@@ -163,6 +163,28 @@ eco-buffer-bad: $(BUILD)/eco.odb
 	! BUILD=$(BUILD)/eco_buffer_bad $(OPENROAD) flow/eco_buffer_apply.tcl > $(BUILD)/eco_buffer_bad.log 2>&1
 	grep -q "endpoint temporal/no_such_flop/SI is not one pin of the database" $(BUILD)/eco_buffer_bad.log
 
+# The stage must stop when legalization moves a cell that was there before the buffers. Only PLACED cells
+# are locked, so the case leaves a tap cell SUGGESTED on top of the listed endpoint's flop.
+eco-buffer-moved-bad: $(BUILD)/eco.odb
+	rm -rf $(BUILD)/eco_buffer_moved_bad
+	mkdir -p $(BUILD)/eco_buffer_moved_bad
+	ln -s $(abspath $(VIEWS)) $(BUILD)/eco_buffer_moved_bad/views
+	DATABASE=$(BUILD)/eco.odb OUTPUT=$(BUILD)/eco_buffer_moved_bad/eco.odb ENDPOINTS=$(BUILD)/eco_buffer_moved_bad/eco_buffers.txt \
+	    $(OPENROAD) tests/cases/unlocked_overlap.tcl
+	! BUILD=$(BUILD)/eco_buffer_moved_bad $(OPENROAD) flow/eco_buffer_apply.tcl > $(BUILD)/eco_buffer_moved_bad.log 2>&1
+	grep -q " moved while the buffers were legalized" $(BUILD)/eco_buffer_moved_bad.log
+
+# The stage must stop when it does not add one cell for each listed endpoint. The case lists the SI pin of a
+# flop marked dont_touch, which insert_buffer cannot split.
+eco-buffer-count-bad: $(BUILD)/eco.odb
+	rm -rf $(BUILD)/eco_buffer_count_bad
+	mkdir -p $(BUILD)/eco_buffer_count_bad
+	ln -s $(abspath $(VIEWS)) $(BUILD)/eco_buffer_count_bad/views
+	DATABASE=$(BUILD)/eco.odb OUTPUT=$(BUILD)/eco_buffer_count_bad/eco.odb ENDPOINTS=$(BUILD)/eco_buffer_count_bad/eco_buffers.txt \
+	    $(OPENROAD) tests/cases/dont_touch_endpoint.tcl
+	! BUILD=$(BUILD)/eco_buffer_count_bad $(OPENROAD) flow/eco_buffer_apply.tcl > $(BUILD)/eco_buffer_count_bad.log 2>&1
+	grep -q "1 buffers asked for, 0 cells added, 0 removed" $(BUILD)/eco_buffer_count_bad.log
+
 # The GDS is streamed by the flow's KLayout script, which finds the LEFs relative to the DEF, so the DEF is
 # written into the flow's results folder. The clock tree and repair add SLVT cells, which synthesis does not
 # use, so the stream step is given all three flavours.
@@ -289,7 +311,7 @@ bench:
 # on the final layout. Every check runs even when an earlier one fails.
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad \
               channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad detail-gate-bad \
-              reroute-bad eco-buffer-bad
+              reroute-bad eco-buffer-bad eco-buffer-moved-bad eco-buffer-count-bad
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 # The hand-off views are built first, since sign-off compares the committed release views with them.

@@ -41,9 +41,12 @@ target                               what is checked                            
 ``eco`` (``flow/eco_apply.tcl``)     each swap keeps footprint and pin shapes,  ``eco-bad``: a swapped cell moved,
                                      no net's wires change, every pin of a      a swap to another size, and a
                                      swapped cell meets a wire of its net       swapped cell's net without wires
-``eco-buffer``                       setup and hold met after the hold          ``eco-buffer-bad``: an endpoint
-                                     buffers; no other cell moves while they    that the database does not hold
-                                     are legalized; no marker or unrouted net
+``eco-buffer``                       setup and hold met after the hold          ``eco-buffer-bad``: an endpoint that
+                                     buffers; no other cell moves while they    the database does not hold,
+                                     are legalized; one cell added for each     ``eco-buffer-moved-bad``: a tap cell
+                                     endpoint; no marker or unrouted net        left SUGGESTED on the listed flop,
+                                                                                and ``eco-buffer-count-bad``: the
+                                                                                listed flop marked dont_touch
 ``check-views``                      ports of LEF, Liberty and netlist equal    ``check-views-bad``: an abstract
                                      the RTL top's; LEF size equals the frozen  with an M3 obstruction in the
                                      die; keep-out open on M1 to M4; Liberty    keep-out
@@ -98,7 +101,17 @@ is not a pin of the database, and stops again when the routes leave a marker or 
 times the buffered layout and stops unless setup and hold are met. ``make eco-buffer-bad`` lists an endpoint that
 the database does not hold and requires the apply step to stop and say so. The last step stopped once on route-11's
 unbuffered database, which had one endpoint at -0.6 ps (``runs/route10.rst``); that case is not part of
-``make own-checks``, and the rules on moved cells and on the count of cells have not been seen to fail.
+``make own-checks``.
+
+Both of the apply step's other rules have a case that lists the SI pin of the first placed scan flop.
+``make eco-buffer-moved-bad`` also marks the first tap cell SUGGESTED and sets it on that flop. Only PLACED cells
+are locked, so legalization moves the tap cell, and on route-13's database the apply step stopped with
+"PHY_EDGE_ROW_795_2_Right_0 moved while the buffers were legalized". A logic cell cannot be used, because global
+routing stops first on any cell with signal pins that is not placed (GRT-0010). ``make eco-buffer-count-bad`` marks
+the flop dont_touch instead. On route-13's database insert_buffer refused the pin with RSZ-3017 and the stage
+stopped before the count rule, so the target fails and that rule has still not been seen to fail. In every trial
+insert_buffer added one cell or raised an error, and a pin listed twice was given two buffers, so no input is known
+that reaches the rule.
 
 The tree builder leaves a few registers far from every cluster on a net that also drives leaf buffers. On route-2
 these included both flops of the core reset synchronizer, whose clock pins then saw 140 ps of slew. The tree stage
