@@ -103,15 +103,16 @@ the database does not hold and requires the apply step to stop and say so. The l
 unbuffered database, which had one endpoint at -0.6 ps (``runs/route10.rst``); that case is not part of
 ``make own-checks``.
 
-Both of the apply step's other rules have a case that lists the SI pin of the first placed scan flop.
-``make eco-buffer-moved-bad`` also marks the first tap cell SUGGESTED and sets it on that flop. Only PLACED cells
-are locked, so legalization moves the tap cell, and on route-13's database the apply step stopped with
-"PHY_EDGE_ROW_795_2_Right_0 moved while the buffers were legalized". A logic cell cannot be used, because global
-routing stops first on any cell with signal pins that is not placed (GRT-0010). ``make eco-buffer-count-bad`` marks
-the flop dont_touch instead. On route-13's database insert_buffer refused the pin with RSZ-3017 and the stage
-stopped before the count rule, so the target fails and that rule has still not been seen to fail. In every trial
-insert_buffer added one cell or raised an error, and a pin listed twice was given two buffers, so no input is known
-that reaches the rule.
+Both of the apply step's other rules have a case, made by ``tests/cases/hold_buffer_cases.tcl``, that lists the SI
+pin of the first placed scan flop. ``make eco-buffer-moved-bad`` also marks the first tap cell SUGGESTED and sets it
+on that flop. Only PLACED cells are locked, so legalization moves the tap cell, and on route-13's database the apply
+step stopped with "PHY_EDGE_ROW_795_2_Right_0 moved while the buffers were legalized". A logic cell cannot be used,
+because global routing stops first on any cell with signal pins that is not placed (GRT-0010).
+``make eco-buffer-count-bad`` marks the flop dont_touch instead. On route-13's database insert_buffer refused the pin
+with RSZ-3017 and the stage stopped before the count rule, so the case fails and that rule has still not been seen to
+fail. In every trial insert_buffer added one cell or raised an error, and a pin listed twice was given two buffers, so
+no input is known that reaches the rule. The case is a listed miss: ``make signoff`` runs it after sign-off and
+reports its failure, but it does not decide the run.
 
 The tree builder leaves a few registers far from every cluster on a net that also drives leaf buffers. On route-2
 these included both flops of the core reset synchronizer, whose clock pins then saw 140 ps of slew. The tree stage
