@@ -1053,6 +1053,100 @@ module prefetch_coordinator_tb;
                     idle(1);
         end
         check_counters();
+
+        filter_after_reset();
+        check_counters();
+    endtask
+
+    // Misses A, B and C on fresh pages, then A again, so that the temporal engine issues B and C into sampled
+    // sets. The shadow tags already hold both lines from their own misses, so each issue is an issued sample
+    // and none is ever used.
+    task automatic useless_temporal_samples(int count);
+        logic [21:0] page;
+        logic [33:0] lines [$];
+
+        for (int i = 0; i < count; i++) begin
+            page = 22'h3_e000 + 22'(4 * i);
+            lines = '{line_address(page, 5), line_address(page + 1, 16), line_address(page + 2, 32),
+                      line_address(page, 5)};
+            foreach (lines[j]) begin
+                send(lines[j], 6'd42);
+                idle(12);
+            end
+        end
+    endtask
+
+    // At the epoch edge that lifts the barred temporal engine from level 2 to 3 under a minimum of 3, with the
+    // stride engine already at 3, the keys carry the new level in the next cycle and the mask the old one. A
+    // record reaching stage 7 in that cycle brings line X in temporal slot 6 and in stride slot 1. The masked
+    // temporal slot has the higher key and still removes the stride slot, so X is not issued at all.
+    task automatic masked_temporal_duplicate(longint edge_number);
+        logic [21:0] page = 22'h3_d000;
+        logic [33:0] history [$];
+        logic [33:0] lines [$];
+
+        if (edge_count > edge_number - 200)
+            fail("no room for the masked temporal duplicate before the epoch edge");
+        until_edge(edge_number - 200);
+
+        // misses M, X and Y, then a stride of 6 that the stream engine cannot follow, learnt on hits
+        history = '{line_address(page, 25), line_address(page, 37), line_address(page + 1, 9)};
+        foreach (history[i]) begin
+            send(history[i], 6'd40);
+            idle(20);
+        end
+        for (int line = 1; line < 25; line += 6) begin
+            send(line_address(page, line), 6'd41, 1'b1);
+            idle(20);
+        end
+
+        until_edge(edge_number - 5);
+        taken.delete();
+        send(history[0], 6'd41);
+        while (edge_count < edge_number)
+            idle(1);
+        if (!(model.engine_mask[TEMPORAL] && !model.engine_mask[STRIDE]
+                && model.accuracy[TEMPORAL] == 2'd3 && model.accuracy[STRIDE] == 2'd3
+                && model.slots[1].valid && model.slots[6].valid && model.slots[1].line == history[1]
+                && model.slots[6].line == history[1]))
+            fail("masked temporal duplicate not set up in the cycle after the epoch edge");
+        idle(40);
+        lines.delete();
+        expect_takes("stride beside a masked temporal duplicate", lines, STRIDE);
+    endtask
+
+    // Sixteen stream requests after a core reset fill the filter, and after a second reset the sixteenth line
+    // comes again as the second pick. Reset clears every valid bit, so it must be issued, though the entry
+    // keeps the line.
+    task automatic filter_after_reset();
+        logic [21:0] page = 22'h1_2800;
+        logic [21:0] other_page = 22'h1_2900;
+        logic [33:0] lines [$];
+
+        quiesce();
+        core_reset(8);
+        idle(4);
+        taken.delete();
+        for (int line = 0; line < 14; line++) begin
+            send(line_address(page, line), 6'd12, 1'b1);
+            idle(3);
+        end
+        quiesce();
+        take_lines(lines, page, 3, 18);
+        expect_takes("sixteen stream requests after reset", lines, STREAM);
+
+        core_reset(8);
+        idle(4);
+        taken.delete();
+        send(line_address(other_page, 0), 6'd12, 1'b1);
+        send(line_address(other_page, 1), 6'd12, 1'b1);
+        idle(3);
+        send(line_address(page, 15), 6'd12, 1'b1);
+        send(line_address(page, 16), 6'd12, 1'b1);
+        quiesce();
+        lines = '{line_address(other_page, 3), line_address(other_page, 4), line_address(page, 18),
+                  line_address(page, 19)};
+        expect_takes("filter entries after reset", lines, STREAM);
     endtask
 
     // windows at each contention level, accuracy barring and promotion
@@ -1120,14 +1214,19 @@ module prefetch_coordinator_tb;
                 send(line_address(22'h2_a000 + 22'(page * 33), line), requester, 1'b1);
                 idle(3);
             end
+        useless_temporal_samples(6);
         until_edge(epoch_end(2) - 300);
         dq_occupancy = 6'd60;
         until_edge(epoch_end(2) + 40);
         check_counters(1);
         if (level_of(counters[0], STRIDE) != 0)
             fail("stride promoted with few samples though not barred all epoch");
+        if (level_of(counters[0], TEMPORAL) != 0)
+            fail($sformatf("temporal level %0d after an epoch of useless samples",
+                           level_of(counters[0], TEMPORAL)));
 
-        // two epochs barred, one level each, and nothing from stride until the second
+        // Two epochs barred, one level each, and nothing from stride until the second. The temporal engine is
+        // not barred in the first, because the mask of its first cycle still holds the level before the drop.
         for (int epoch = 3; epoch <= 4; epoch++) begin
             taken.delete();
             stride_only_traffic(epoch_end(epoch) - 10, requester);
@@ -1137,6 +1236,8 @@ module prefetch_coordinator_tb;
             check_counters(1);
             if (level_of(counters[0], STRIDE) != epoch - 2)
                 fail($sformatf("stride level %0d after %0d epochs barred", level_of(counters[0], STRIDE), epoch - 2));
+            if (level_of(counters[0], TEMPORAL) != epoch - 3)
+                fail($sformatf("temporal level %0d after epoch %0d", level_of(counters[0], TEMPORAL), epoch));
         end
 
         // admitted again at level 2
@@ -1159,6 +1260,9 @@ module prefetch_coordinator_tb;
         for (int engine = 0; engine < 4; engine++)
             if (level_of(counters[0], engine) == 0)
                 fail($sformatf("engine %0d still at level 0 after two epochs barred", engine));
+
+        // one more epoch barred lifts the temporal engine to the stride engine's level 3
+        masked_temporal_duplicate(epoch_end(int'(window) + 3));
     endtask
 
     // strides that the stream engine cannot follow, each page visited once
