@@ -1742,10 +1742,13 @@ module prefetch_coordinator_tb;
 
         table_capacity();
         table_hazards();
+        index_forwarding();
 
         // lookups of our own prefetches between the same demand records change nothing
         configure(DEFAULTS[0], DEFAULTS[1], DEFAULTS[2], DEFAULTS[3]);
         prefetch_records_train_nothing();
+        bank_one_credits();
+        configure(DEFAULTS[0], DEFAULTS[1], DEFAULTS[2], DEFAULTS[3]);
 
         // the model cannot follow an engine disabled under traffic, so this step comes last
         mixed_streams(8, 30);
@@ -1767,6 +1770,70 @@ module prefetch_coordinator_tb;
             if (taken[i].engine == STRIDE)
                 fail($sformatf("disabled stride engine issued %h", taken[i].addr));
         quiesce();
+    endtask
+
+    // a line whose temporal index is {row, bank}, with page bits 21:14 as part of its tag
+    function automatic logic [33:0] index_line(logic [9:0] index, logic [7:0] tag_high);
+        logic [9:0] middle = 10'h2a5;
+        logic [9:0] low = index ^ middle;
+
+        return line_address({tag_high, middle, low[9:6]}, low[5:0]);
+    endfunction
+
+    // A line X with two lines after it in the history, then an alias A of X's index row and X back to back. X
+    // must take A's entry from the access ahead of it and miss. A read of the bank would still find X's own entry
+    // and propose the two lines after it. Rows 0 and 255 of every bank give each row bit both values.
+    task automatic index_forwarding();
+        int rows [2] = '{0, 255};
+        logic [33:0] lines [$];
+        logic [9:0] index;
+        logic [7:0] fresh = 8'h40;
+
+        enable_engines(4'b1000);
+        for (int bank = 0; bank < 4; bank++)
+            foreach (rows[r]) begin
+                index = {8'(rows[r]), 2'(bank)};
+                taken.delete();
+                send(index_line(index, 8'h31), 6'd24);
+                idle(3);
+                send(index_line(index ^ 10'd1, fresh), 6'd24);
+                idle(3);
+                send(index_line(index ^ 10'd2, fresh + 8'd1), 6'd24);
+                idle(3);
+                send(index_line(index, 8'h32), 6'd24);
+                send(index_line(index, 8'h31), 6'd24);
+                idle(20);
+                lines.delete();
+                expect_takes($sformatf("alias ahead of a line in index bank %0d row %0d", bank, rows[r]), lines,
+                             TEMPORAL);
+                fresh += 8'd2;
+            end
+    endtask
+
+    // Two sampled sets of shadow bank 1, ten lines each, missed in turn so that neither row can hold its lines.
+    // Each miss proposes the next line of its set from the temporal history, and that insertion is new, so the
+    // demand access that follows uses it. Over a whole epoch the temporal engine must be measured at level 3.
+    task automatic bank_one_credits();
+        logic [33:0] lap [20];
+        longint last_edge = epoch_end(1) - 100;
+
+        if (edge_count > last_edge - 1000)
+            fail("no room for the bank 1 credits before the epoch edge");
+        for (int i = 0; i < 20; i++)
+            lap[i] = line_address(22'h0_e000 + 22'(32 * (i / 2) + i % 2), 48);
+        enable_engines(4'b1000);
+        while (edge_count < last_edge)
+            for (int i = 0; i < 20 && edge_count < last_edge; i++) begin
+                send(lap[i], 6'd15);
+                idle(9);
+            end
+        $display("temporal engine at %0d samples, %0d used, before the epoch edge", model.issued_samples[TEMPORAL],
+                 model.useful_samples[TEMPORAL]);
+        until_edge(epoch_end(1) + 40);
+        check_counters();
+        if (level_of(counters[0], TEMPORAL) != 3)
+            fail($sformatf("temporal engine with its bank 1 prefetches used measured at level %0d",
+                           level_of(counters[0], TEMPORAL)));
     endtask
 
     // every entry of the stride, spatial and temporal index tables, banks in turn
