@@ -1,0 +1,53 @@
+# proof that seed 2 mutants 20 and 105 change no candidate of the stride engine, run by
+# sh tests/proofs/stride_banks/run.sh (and with "bad", its checks on wrong mutants)
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=$root/build/proof_stride_banks
+mkdir -p "$work"
+cd "$root"
+
+# With "bad", mutant 20's bank also writes while idle, and mutant 105's bank reads with a write enable, so
+# each changes a row that no access owns. Both must fail.
+cp "$here/miter.sv" "$work/miter.sv"
+if [ "${1:-}" = bad ]; then
+    sed -i -e "s/assign access_mutant\[b\] = open_mutant & chip_enable_mutant;/assign access_mutant[b] = open_mutant \& (chip_enable_mutant | (MUTANT == 20 \&\& b == 0));/" \
+        -e "s/? 1'b1 : mutant.bank\[b\].sram_write_enable;/? 1'b1 : (MUTANT == 105 \&\& b == 3) | mutant.bank[b].sram_write_enable;/" \
+        "$work/miter.sv"
+    grep -q "(chip_enable_mutant | (MUTANT == 20 && b == 0))" "$work/miter.sv"
+    grep -q "(MUTANT == 105 && b == 3) | mutant.bank" "$work/miter.sv"
+fi
+
+sources="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/stride_engine.sv $work/miter.sv"
+for mutant in 20 105; do
+    yosys -q -l "$work/mutant$mutant.log" -p "read_slang $(echo $sources) --top stride_banks_miter -G MUTANT=$mutant;
+        hierarchy -top stride_banks_miter; proc; flatten; opt_clean; write_rtlil $work/mutant$mutant.flat.il"
+    python3 tests/proofs/mutant106/ungate.py "$work/mutant$mutant.flat.il" "$work/mutant$mutant.il"
+done
+
+# one process each
+cd "$work"
+sby -f -d "$work/mutant20" "$here/stride_banks.sby" mutant20 > "$work/mutant20.out" 2>&1 &
+job20=$!
+sby -f -d "$work/mutant105" "$here/stride_banks.sby" mutant105 > "$work/mutant105.out" 2>&1 &
+job105=$!
+status=0
+for mutant in 20 105; do
+    result=pass
+    if [ $mutant = 20 ]; then
+        wait $job20 || result=fail
+    else
+        wait $job105 || result=fail
+    fi
+    grep "DONE" "$work/mutant$mutant.out" | tail -1
+    if [ "${1:-}" = bad ]; then
+        if [ $result = pass ] || ! grep -q "returned FAIL for basecase" "$work/mutant$mutant.out"; then
+            echo "FAIL no trace from the start state shows the wrong mutant $mutant"
+            status=1
+        fi
+        grep "failed assertion" "$work/mutant$mutant.out" | head -2
+    elif [ $result = fail ]; then
+        status=1
+    fi
+done
+exit $status
