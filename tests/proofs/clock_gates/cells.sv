@@ -1,0 +1,25 @@
+// cell models shared by the miters of sh tests/proofs/clock_gates/run.sh
+
+// ungate.py turns every flop behind this cell into an enabled flop on CLK
+// the cell's latch holds the enable while CLK is high, so an enable sampled at the edge is exact
+module ICGx1_ASAP7_75t_R (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+    assign GCLK = CLK & (ENA | SE);
+endmodule
+
+// cut macros, the miter drives next_data
+module fakeram7_128x64 (
+    output logic [63:0] rd_out,
+    input  logic [6:0]  addr_in,
+    input  logic        we_in,
+    input  logic [63:0] wd_in,
+    input  logic        clk,
+    input  logic        ce_in
+);
+    (* keep *) logic [63:0] next_data;
+    always_ff @(posedge clk) rd_out <= next_data;
+endmodule

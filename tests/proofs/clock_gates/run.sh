@@ -1,0 +1,112 @@
+# proofs that an engine's clock gate held open changes no output (seed 2 mutant 12), run by
+# sh tests/proofs/clock_gates/run.sh (and with "bad", the same checks on wrong designs, which must fail); further
+# arguments pick tasks
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=$root/build/proof_clock_gates
+mkdir -p "$work"
+cd "$root"
+
+bad=0
+if [ "${1:-}" = bad ]; then
+    bad=1
+    shift
+fi
+tasks=${*:-stride arbiter}
+
+# gate copies
+sed -e 's/^module clock_gate (/module clock_gate_test_inverted (/' -e 's/\.SE  (scan_en),/.SE  (~scan_en),/' \
+    rtl/clock_gate.sv > "$work/clock_gate_test_inverted.sv"
+grep -q "SE  (~scan_en)," "$work/clock_gate_test_inverted.sv"
+sed -e 's/^module clock_gate (/module clock_gate_enable_stuck (/' -e "s/\.ENA (enable),/.ENA (1'b1),/" \
+    rtl/clock_gate.sv > "$work/clock_gate_enable_stuck.sv"
+grep -q "ENA (1'b1)," "$work/clock_gate_enable_stuck.sv"
+
+# With "bad", both copies of an engine lose one term of the gate enable, the last candidate stage's valid, so the
+# closed gate holds a register that should change. The arbiter's duplicate compare takes a lower slot's engine
+# enable in place of its valid.
+wrong() {
+    case $1 in
+        stride_engine) sed '/| (|candidate_stage\[2\]\.valid)$/d' ;;
+        candidate_arbiter) sed "s/duplicate\[high\] = duplicate\[high\] | candidate_live\[low\];/duplicate[high] = duplicate[high] | slot_enabled[low];/" ;;
+    esac
+}
+
+copy() {
+    if [ $bad = 1 ]; then
+        wrong $1 < "rtl/$1.sv" > "$work/$1.sv"
+        if cmp -s "rtl/$1.sv" "$work/$1.sv"; then
+            echo "FAIL $1 was not changed"
+            exit 1
+        fi
+    else
+        cp "rtl/$1.sv" "$work/$1.sv"
+    fi
+}
+
+# one task's proof, or with "bad" its bounded run from the start state, so that the failure is reachable
+check() {
+    if [ $bad = 1 ]; then
+        log=$work/${1}_trace.out
+        (cd "$work" && sby -f -d "$work/${1}_trace" "$here/clock_gates.sby" ${1}_trace > "$log" 2>&1) || true
+        grep "DONE" "$log" | tail -1
+        if grep -q "DONE (FAIL" "$log" && grep -q "summary: *failed assertion" "$log"; then
+            grep "summary: *failed assertion" "$log" | head -2
+        else
+            echo "FAIL no trace from the start state shows the wrong $1 design"
+            return 1
+        fi
+    else
+        log=$work/$1.out
+        (cd "$work" && sby -f -d "$work/$1" "$here/clock_gates.sby" $1 > "$log" 2>&1) || true
+        grep "DONE" "$log" | tail -1
+        if ! grep -q "DONE (PASS" "$log"; then
+            echo "FAIL task $1 is not proved"
+            return 1
+        fi
+    fi
+}
+
+status=0
+for task in $tasks; do
+    # registers that may differ between the copies, where a list is given every other pair is merged
+    kept=
+    case $task in
+        stride) engine=stride_engine gate=clock_gate_test_inverted parts="rtl/table_controller.sv rtl/sram_128x64.sv" ;;
+        arbiter) engine= parts="rtl/issued_filter.sv"
+            kept="candidate_addr candidate_confidence" ;;
+        *) echo "FAIL unknown task $task"; exit 1 ;;
+    esac
+
+    # engine copies, the mutant's gate held open
+    if [ -n "$engine" ]; then
+        copy $engine
+        sed -e "s/^module $engine (/module ${engine}_mutant (/" -e "s/^    clock_gate gate (/    $gate gate (/" \
+            "$work/$engine.sv" > "$work/${engine}_mutant.sv"
+        grep -q "^module ${engine}_mutant (" "$work/${engine}_mutant.sv"
+        grep -q "^    $gate gate (" "$work/${engine}_mutant.sv"
+        sources="$work/$gate.sv $parts $work/$engine.sv $work/${engine}_mutant.sv"
+    else
+        copy candidate_arbiter
+        sources="$parts $work/candidate_arbiter.sv"
+    fi
+
+    # miter, flattened, gates turned into enables
+    sources="rtl/clock_gate.sv $sources $here/cells.sv $here/$task.sv"
+    yosys -q -l "$work/$task.log" -p "read_slang $sources --top ${task}_gate_miter; hierarchy -top ${task}_gate_miter;
+        proc; flatten; memory; opt_clean; write_rtlil $work/$task.flat.il"
+    python3 tests/proofs/mutant106/ungate.py "$work/$task.flat.il" "$work/$task.il"
+    if [ -n "$kept" ]; then
+        yosys -q -p "read_rtlil $work/$task.il; dffunmap; write_rtlil $work/$task.unmapped.il"
+        python3 "$here/share.py" "$work/$task.unmapped.il" "$work/$task.il" $kept
+    fi
+
+    check $task || status=1
+done
+if [ $status = 0 ] && [ $bad = 1 ]; then
+    echo "PASS every wrong design failed from the start state: $tasks"
+elif [ $status = 0 ]; then
+    echo "PASS proved: $tasks"
+fi
+exit $status
