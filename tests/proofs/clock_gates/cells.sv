@@ -23,3 +23,15 @@ module fakeram7_128x64 (
     (* keep *) logic [63:0] next_data;
     always_ff @(posedge clk) rd_out <= next_data;
 endmodule
+
+module fakeram_256x64 (
+    output logic [63:0] rd_out,
+    input  logic [7:0]  addr_in,
+    input  logic        we_in,
+    input  logic [63:0] wd_in,
+    input  logic        clk,
+    input  logic        ce_in
+);
+    (* keep *) logic [63:0] next_data;
+    always_ff @(posedge clk) rd_out <= next_data;
+endmodule

@@ -1,6 +1,6 @@
-# proofs that an engine's clock gate held open changes no output (seed 2 mutant 12, seed 5 mutant 21), run by
-# sh tests/proofs/clock_gates/run.sh (and with "bad", the same checks on wrong designs, which must fail); further
-# arguments pick tasks
+# proofs that an engine's clock gate held open changes no output (seed 2 mutant 12, seed 4 mutant 14, seed 5
+# mutant 21), run by sh tests/proofs/clock_gates/run.sh (and with "bad", the same checks on wrong designs, which
+# must fail); further arguments pick tasks
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -13,7 +13,7 @@ if [ "${1:-}" = bad ]; then
     bad=1
     shift
 fi
-tasks=${*:-stride stream arbiter}
+tasks=${*:-stride stream spatial arbiter}
 
 # gate copies
 sed -e 's/^module clock_gate (/module clock_gate_test_inverted (/' -e 's/\.SE  (scan_en),/.SE  (~scan_en),/' \
@@ -30,6 +30,7 @@ wrong() {
     case $1 in
         stride_engine) sed '/| (|candidate_stage\[2\]\.valid)$/d' ;;
         stream_engine) sed "s/gate_enable || candidate_stage\[i\]\.valid != 2'b00;/gate_enable || (i < STAGES - 1 \&\& candidate_stage[i].valid != 2'b00);/" ;;
+        spatial_engine) sed '/| (|transport\[1\]\.lines\.valid)$/d' ;;
         candidate_arbiter) sed "s/duplicate\[high\] = duplicate\[high\] | candidate_live\[low\];/duplicate[high] = duplicate[high] | slot_enabled[low];/" ;;
     esac
 }
@@ -76,6 +77,8 @@ for task in $tasks; do
     case $task in
         stride) engine=stride_engine gate=clock_gate_test_inverted parts="rtl/table_controller.sv rtl/sram_128x64.sv" ;;
         stream) engine=stream_engine gate=clock_gate_test_inverted parts= ;;
+        spatial) engine=spatial_engine gate=clock_gate_enable_stuck
+            parts="rtl/table_controller.sv rtl/sram_256x64.sv" ;;
         arbiter) engine= parts="rtl/issued_filter.sv"
             kept="candidate_addr candidate_confidence" ;;
         *) echo "FAIL unknown task $task"; exit 1 ;;

@@ -1,0 +1,138 @@
+// run by sh tests/proofs/clock_gates/run.sh
+
+// The spatial engine and a copy whose clock gate stays open (seed 4 mutant 14, the enable stuck at 1 at the gate's
+// ENA pin) start from one state with the same inputs, scan_en included. Both keep equal valids, conflict, sweep
+// state, bank pipelines and bank writes in every cycle, and equal addresses, entries, footprints and candidates
+// wherever the valid beside them is high. The four macros are cut: a read that both copies make at one row on one
+// edge returns shared free data and any other read free data, which is sound because the writes are proved equal.
+module spatial_gate_miter (
+    input  logic             clk,
+    input  logic             reset,
+    input  logic             scan_en,
+    input  logic             train,
+    input  logic [33:0]      record_addr,
+    input  logic [3:0][63:0] bank_shared,
+    input  logic [3:0][63:0] bank_free_original,
+    input  logic [3:0][63:0] bank_free_mutant
+);
+
+    logic [1:0]       valid_original, valid_mutant;
+    logic [1:0][33:0] addr_original, addr_mutant;
+    logic [1:0][1:0]  confidence_original, confidence_mutant;
+    logic             conflict_original, conflict_mutant;
+    logic             done_original, done_mutant;
+
+    spatial_engine original (
+        .clk                 (clk),
+        .reset               (reset),
+        .scan_en             (scan_en),
+        .train               (train),
+        .record_addr         (record_addr),
+        .candidate_valid     (valid_original),
+        .candidate_addr      (addr_original),
+        .candidate_confidence(confidence_original),
+        .conflict            (conflict_original),
+        .sweep_done          (done_original)
+    );
+
+    spatial_engine_mutant mutant (
+        .clk                 (clk),
+        .reset               (reset),
+        .scan_en             (scan_en),
+        .train               (train),
+        .record_addr         (record_addr),
+        .candidate_valid     (valid_mutant),
+        .candidate_addr      (addr_mutant),
+        .candidate_confidence(confidence_mutant),
+        .conflict            (conflict_mutant),
+        .sweep_done          (done_mutant)
+    );
+
+    // banks
+    logic [3:0]      access_original, access_mutant;
+    logic [3:0]      write_original, write_mutant;
+    logic [3:0][7:0] row_original, row_mutant;
+    logic [3:0]      matched;
+
+    for (genvar b = 0; b < 4; b++) begin : bank
+        assign access_original[b] = (original.gate_enable | scan_en) & original.bank[b].sram_chip_enable;
+        assign access_mutant[b] = mutant.bank[b].sram_chip_enable;
+        assign write_original[b] = access_original[b] & original.bank[b].sram_write_enable;
+        assign write_mutant[b] = access_mutant[b] & mutant.bank[b].sram_write_enable;
+        assign row_original[b] = original.bank[b].sram_address;
+        assign row_mutant[b] = mutant.bank[b].sram_address;
+        assign matched[b] = access_original[b] & access_mutant[b] & (row_original[b] == row_mutant[b]);
+        assign original.bank[b].memory.macro.next_data = matched[b] ? bank_shared[b] : bank_free_original[b];
+        assign mutant.bank[b].memory.macro.next_data = matched[b] ? bank_shared[b] : bank_free_mutant[b];
+    end
+
+    // bank writes and pipelines
+    for (genvar b = 0; b < 4; b++) begin : controller_check
+        always_comb begin
+            if (write_original[b]) begin
+                assert (row_original[b] == row_mutant[b]);
+                assert (original.bank[b].sram_write_data == mutant.bank[b].sram_write_data);
+            end
+            assert (original.bank[b].controller.ahead_valid == mutant.bank[b].controller.ahead_valid);
+            assert (original.bank[b].controller.pending_valid == mutant.bank[b].controller.pending_valid);
+            assert (original.bank[b].controller.parked_valid == mutant.bank[b].controller.parked_valid);
+            if (original.bank[b].controller.ahead_valid) begin
+                assert (original.bank[b].controller.ahead_row == mutant.bank[b].controller.ahead_row);
+                assert (original.lookup_valid);
+            end
+            if (original.bank[b].controller.pending_valid) begin
+                assert (original.bank[b].controller.pending_row == mutant.bank[b].controller.pending_row);
+                assert (original.bank[b].controller.pending_data == mutant.bank[b].controller.pending_data);
+            end
+            if (original.bank[b].controller.parked_valid) begin
+                assert (original.bank[b].controller.parked_row == mutant.bank[b].controller.parked_row);
+                assert (original.bank[b].controller.parked_data == mutant.bank[b].controller.parked_data);
+            end
+            if (original.lookup_valid) begin
+                assert (original.bank[b].controller.forward_ahead_q == mutant.bank[b].controller.forward_ahead_q);
+                assert (original.bank[b].controller.forward_held_q == mutant.bank[b].controller.forward_held_q);
+                if (original.bank[b].controller.forward_held_q) begin
+                    assert (original.bank[b].controller.forward_data_q == mutant.bank[b].controller.forward_data_q);
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        // ports
+        assert (valid_original == valid_mutant);
+        assert (conflict_original == conflict_mutant);
+        assert (done_original == done_mutant);
+        for (int k = 0; k < 2; k++) begin
+            if (valid_original[k]) begin
+                assert (addr_original[k] == addr_mutant[k]);
+                assert (confidence_original[k] == confidence_mutant[k]);
+            end
+        end
+
+        // bank writes
+        assert (write_original == write_mutant);
+
+        // sweep, lookup, found lines and transport
+        assert (original.sweeping == mutant.sweeping);
+        assert (original.sweep_row == mutant.sweep_row);
+        assert (original.lookup_valid == mutant.lookup_valid);
+        assert (original.conflict == mutant.conflict);
+        if (original.lookup_valid) begin
+            assert (original.lookup_addr == mutant.lookup_addr);
+            assert (original.stored == mutant.stored);
+        end
+        assert (original.found.valid == mutant.found.valid);
+        if (original.found.valid != 2'b00) begin
+            assert (original.found == mutant.found);
+            assert (original.found_footprint == mutant.found_footprint);
+        end
+        for (int i = 0; i < 2; i++) begin
+            assert (original.transport[i].lines.valid == mutant.transport[i].lines.valid);
+            if (original.transport[i].lines.valid != 2'b00) begin
+                assert (original.transport[i] == mutant.transport[i]);
+            end
+        end
+    end
+
+endmodule
