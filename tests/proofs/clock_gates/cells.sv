@@ -35,3 +35,15 @@ module fakeram_256x64 (
     (* keep *) logic [63:0] next_data;
     always_ff @(posedge clk) rd_out <= next_data;
 endmodule
+
+module fakeram7_64x256 (
+    output logic [255:0] rd_out,
+    input  logic [5:0]   addr_in,
+    input  logic         we_in,
+    input  logic [255:0] wd_in,
+    input  logic         clk,
+    input  logic         ce_in
+);
+    (* keep *) logic [255:0] next_data;
+    always_ff @(posedge clk) rd_out <= next_data;
+endmodule

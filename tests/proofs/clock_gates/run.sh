@@ -1,6 +1,6 @@
-# proofs that an engine's clock gate held open changes no output (seed 2 mutant 12, seed 4 mutant 14, seed 5
-# mutant 21), run by sh tests/proofs/clock_gates/run.sh (and with "bad", the same checks on wrong designs, which
-# must fail); further arguments pick tasks
+# proofs that an engine's clock gate held open changes no output (seed 2 mutant 12, seed 3 mutant 21, seed 4
+# mutant 14, seed 5 mutant 21), run by sh tests/proofs/clock_gates/run.sh (and with "bad", the same checks on
+# wrong designs, which must fail); further arguments pick tasks
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -13,7 +13,7 @@ if [ "${1:-}" = bad ]; then
     bad=1
     shift
 fi
-tasks=${*:-stride stream spatial arbiter}
+tasks=${*:-usefulness stride stream spatial arbiter}
 
 # gate copies
 sed -e 's/^module clock_gate (/module clock_gate_test_inverted (/' -e 's/\.SE  (scan_en),/.SE  (~scan_en),/' \
@@ -23,14 +23,15 @@ sed -e 's/^module clock_gate (/module clock_gate_enable_stuck (/' -e "s/\.ENA (e
     rtl/clock_gate.sv > "$work/clock_gate_enable_stuck.sv"
 grep -q "ENA (1'b1)," "$work/clock_gate_enable_stuck.sv"
 
-# With "bad", both copies of an engine lose one term of the gate enable, the last candidate stage's valid, so the
-# closed gate holds a register that should change. The arbiter's duplicate compare takes a lower slot's engine
-# enable in place of its valid.
+# With "bad", both copies of an engine lose one term of the gate enable, the last candidate stage's valid or, in
+# the usefulness tracker, a waiting queue entry, so the closed gate holds a register that should change. The
+# arbiter's duplicate compare takes a lower slot's engine enable in place of its valid.
 wrong() {
     case $1 in
         stride_engine) sed '/| (|candidate_stage\[2\]\.valid)$/d' ;;
         stream_engine) sed "s/gate_enable || candidate_stage\[i\]\.valid != 2'b00;/gate_enable || (i < STAGES - 1 \&\& candidate_stage[i].valid != 2'b00);/" ;;
         spatial_engine) sed '/| (|transport\[1\]\.lines\.valid)$/d' ;;
+        usefulness_tracker) sed "s/issue_sample || queue_count != 3'd0 || /issue_sample || /" ;;
         candidate_arbiter) sed "s/duplicate\[high\] = duplicate\[high\] | candidate_live\[low\];/duplicate[high] = duplicate[high] | slot_enabled[low];/" ;;
     esac
 }
@@ -71,6 +72,7 @@ check() {
 }
 
 status=0
+slow=
 for task in $tasks; do
     # registers that may differ between the copies, where a list is given every other pair is merged
     kept=
@@ -79,6 +81,10 @@ for task in $tasks; do
         stream) engine=stream_engine gate=clock_gate_test_inverted parts= ;;
         spatial) engine=spatial_engine gate=clock_gate_enable_stuck
             parts="rtl/table_controller.sv rtl/sram_256x64.sv" ;;
+        usefulness) engine=usefulness_tracker gate=clock_gate_test_inverted
+            parts="rtl/table_controller.sv rtl/sram_64x256.sv rtl/shadow_row_update.sv"
+            kept="stage_demand stage_tag stage_engine ahead_row pending_row pending_data parked_row parked_data
+                  forward_ahead_q forward_held_q forward_data_q rd_out" ;;
         arbiter) engine= parts="rtl/issued_filter.sv"
             kept="candidate_addr candidate_confidence" ;;
         *) echo "FAIL unknown task $task"; exit 1 ;;
@@ -107,8 +113,21 @@ for task in $tasks; do
         python3 "$here/share.py" "$work/$task.unmapped.il" "$work/$task.il" $kept
     fi
 
-    check $task || status=1
+    # the usefulness tracker's proof, the longest, runs beside the others
+    if [ $task = usefulness ]; then
+        check $task > "$work/usefulness.result" 2>&1 &
+        slow=$!
+        trap 'kill $slow 2>/dev/null' EXIT
+    else
+        check $task || status=1
+    fi
 done
+if [ -n "$slow" ]; then
+    wait $slow || status=1
+    trap - EXIT
+    cat "$work/usefulness.result"
+fi
+
 if [ $status = 0 ] && [ $bad = 1 ]; then
     echo "PASS every wrong design failed from the start state: $tasks"
 elif [ $status = 0 ]; then
