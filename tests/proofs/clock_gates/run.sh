@@ -13,7 +13,7 @@ if [ "${1:-}" = bad ]; then
     bad=1
     shift
 fi
-tasks=${*:-usefulness stride stream spatial arbiter}
+tasks=${*:-stride stream spatial usefulness arbiter}
 
 # gate copies
 sed -e 's/^module clock_gate (/module clock_gate_test_inverted (/' -e 's/\.SE  (scan_en),/.SE  (~scan_en),/' \
@@ -72,7 +72,6 @@ check() {
 }
 
 status=0
-slow=
 for task in $tasks; do
     # registers that may differ between the copies, where a list is given every other pair is merged
     kept=
@@ -82,7 +81,7 @@ for task in $tasks; do
         spatial) engine=spatial_engine gate=clock_gate_enable_stuck
             parts="rtl/table_controller.sv rtl/sram_256x64.sv" ;;
         usefulness) engine=usefulness_tracker gate=clock_gate_test_inverted
-            parts="rtl/table_controller.sv rtl/sram_64x256.sv rtl/shadow_row_update.sv"
+            parts="rtl/table_controller.sv rtl/sram_64x256.sv"
             kept="stage_demand stage_tag stage_engine ahead_row pending_row pending_data parked_row parked_data
                   forward_ahead_q forward_held_q forward_data_q rd_out" ;;
         arbiter) engine= parts="rtl/issued_filter.sv"
@@ -113,21 +112,8 @@ for task in $tasks; do
         python3 "$here/share.py" "$work/$task.unmapped.il" "$work/$task.il" $kept
     fi
 
-    # the usefulness tracker's proof, the longest, runs beside the others
-    if [ $task = usefulness ]; then
-        check $task > "$work/usefulness.result" 2>&1 &
-        slow=$!
-        trap 'kill $slow 2>/dev/null' EXIT
-    else
-        check $task || status=1
-    fi
+    check $task || status=1
 done
-if [ -n "$slow" ]; then
-    wait $slow || status=1
-    trap - EXIT
-    cat "$work/usefulness.result"
-fi
-
 if [ $status = 0 ] && [ $bad = 1 ]; then
     echo "PASS every wrong design failed from the start state: $tasks"
 elif [ $status = 0 ]; then

@@ -1,10 +1,27 @@
 // run by sh tests/proofs/clock_gates/run.sh
 
+// cut row update, the miter drives result
+module shadow_row_update (
+    input  logic             demand,
+    input  logic [16:0]      tag,
+    input  logic [1:0]       engine,
+    input  logic [1:0]       insert_rrpv,
+    input  logic [7:0][31:0] row,
+    output logic [7:0][31:0] new_row,
+    output logic             hit,
+    output logic             credit,
+    output logic [1:0]       credit_engine
+);
+    (* keep *) logic [259:0] result;
+    assign {new_row, hit, credit, credit_engine} = result;
+endmodule
+
 // The usefulness tracker and a copy whose clock gate stays open (seed 3 mutant 21, scan_en inverted at the gate's
 // SE pin) start from one state with the same inputs and scan_en held low, as in function mode. Both keep equal
 // outputs, sweep state, queue, stage valids, counts and bank pipelines in every cycle, and equal staged lines and
-// rows wherever the valid beside them is high. The two macros are cut: a read that both copies make at one row on
-// one edge returns shared free data and any other read free data, which is sound because the writes are proved equal.
+// rows wherever the valid beside them is high. The two macros and the row update are cut: a read that both copies
+// make at one row on one edge, or an update of equal inputs, gives shared free data and anything else free data in
+// each copy, which is sound because the writes are proved equal and the update is pure logic.
 module usefulness_gate_miter (
     input  logic              clk,
     input  logic              reset,
@@ -19,7 +36,10 @@ module usefulness_gate_miter (
     input  logic [1:0]        hint_level,
     input  logic [1:0][255:0] bank_shared,
     input  logic [1:0][255:0] bank_free_original,
-    input  logic [1:0][255:0] bank_free_mutant
+    input  logic [1:0][255:0] bank_free_mutant,
+    input  logic [1:0][259:0] update_shared,
+    input  logic [1:0][259:0] update_free_original,
+    input  logic [1:0][259:0] update_free_mutant
 );
 
     logic [3:0][1:0] level_original, level_mutant;
@@ -79,6 +99,17 @@ module usefulness_gate_miter (
         assign matched[b] = access_original[b] & access_mutant[b] & (row_original[b] == row_mutant[b]);
         assign original.bank[b].memory.macro.next_data = matched[b] ? bank_shared[b] : bank_free_original[b];
         assign mutant.bank[b].memory.macro.next_data = matched[b] ? bank_shared[b] : bank_free_mutant[b];
+    end
+
+    // row updates
+    for (genvar b = 0; b < 2; b++) begin : update
+        logic same;
+        assign same = {original.bank[b].update.demand, original.bank[b].update.tag, original.bank[b].update.engine,
+                       original.bank[b].update.insert_rrpv, original.bank[b].update.row}
+                   == {mutant.bank[b].update.demand, mutant.bank[b].update.tag, mutant.bank[b].update.engine,
+                       mutant.bank[b].update.insert_rrpv, mutant.bank[b].update.row};
+        assign original.bank[b].update.result = same ? update_shared[b] : update_free_original[b];
+        assign mutant.bank[b].update.result = same ? update_shared[b] : update_free_mutant[b];
     end
 
     // bank writes, pipelines and staged rows
