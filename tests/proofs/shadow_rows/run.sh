@@ -46,11 +46,15 @@ for task in engine spare; do
     result=pass
     eval "wait \$job_$task" || result=fail
     grep "DONE" "$work/$task.out" | tail -1
-    if [ "${1:-}" = bad ] && [ $result = pass ]; then
-        echo "FAIL task $task passed a wrong mutant"
-        status=1
-    fi
-    if [ "${1:-}" != bad ] && [ $result = fail ]; then
+    if [ "${1:-}" = bad ]; then
+        # only a counterexample counts, an sby error or time-out must not pass
+        if [ $result = pass ] || ! grep -q "DONE (FAIL" "$work/$task.out" ||
+            ! grep -q "returned FAIL for basecase" "$work/$task.out"; then
+            echo "FAIL no counterexample shows the wrong check of task $task"
+            status=1
+        fi
+        grep "failed assertion" "$work/$task.out" | head -1
+    elif [ $result = fail ] || ! grep -q "DONE (PASS" "$work/$task.out"; then
         status=1
     fi
 done
