@@ -1,0 +1,83 @@
+# proof that seed 3 mutant 14 changes no output, run by sh tests/proofs/record_reset/run.sh (and with "bad", its
+# checks on wrong mutants)
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=$root/build/proof_record_reset
+mkdir -p "$work"
+cd "$root"
+
+# mutant 14: bit 3 of record_addr's reset value inverted
+sed -e 's/^module access_input (/module access_input_mutant (/' \
+    -e "s/record_addr <= '0;/record_addr <= 34'h8;/" \
+    rtl/access_input.sv > "$work/access_input_mutant.sv"
+grep -q "^module access_input_mutant (" "$work/access_input_mutant.sv"
+grep -q "record_addr <= 34'h8;" "$work/access_input_mutant.sv"
+
+# With "bad", bit 3 of record_addr is inverted in every cycle, in the mutant and in the model of it, and the
+# arbiter drops a duplicate behind an invalid slot. Every task must fail.
+cp "$here/engines.sv" "$here/usefulness.sv" "$work/"
+arbiter=rtl/candidate_arbiter.sv
+if [ "${1:-}" = bad ]; then
+    sed -i "s/record_addr <= acc_addr;/record_addr <= acc_addr ^ 34'h8;/" "$work/access_input_mutant.sv"
+    grep -q "record_addr <= acc_addr ^ 34'h8;" "$work/access_input_mutant.sv"
+    sed -i "s/record_addr ^ {30'd0, after_reset, 3'd0};/record_addr ^ 34'd8;/" "$work/engines.sv" "$work/usefulness.sv"
+    grep -q "record_addr ^ 34'd8;" "$work/engines.sv"
+    grep -q "record_addr ^ 34'd8;" "$work/usefulness.sv"
+    arbiter=$work/candidate_arbiter.sv
+    sed "s/duplicate\[high\] = duplicate\[high\] | candidate_live\[low\];/duplicate[high] = duplicate[high] | slot_enabled[low];/" \
+        rtl/candidate_arbiter.sv > "$arbiter"
+    grep -q "duplicate\[high\] | slot_enabled\[low\];" "$arbiter"
+fi
+
+engines="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/sram_256x64.sv rtl/sram_256x32.sv
+         rtl/sram_2048x39.sv rtl/history_ring.sv rtl/stride_engine.sv rtl/stream_engine.sv rtl/spatial_engine.sv
+         rtl/temporal_engine.sv $work/engines.sv"
+usefulness="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_64x256.sv rtl/shadow_row_update.sv
+            rtl/usefulness_tracker.sv $here/engines.sv $work/usefulness.sv"
+arbiter="rtl/clock_gate.sv rtl/issued_filter.sv $arbiter $here/engines.sv $here/arbiter.sv"
+access="rtl/access_input.sv $work/access_input_mutant.sv $here/access.sv"
+tasks="access stride stream spatial temporal usefulness arbiter"
+engine=0
+for task in $tasks; do
+    case $task in
+        usefulness) sources=$usefulness top=record_reset_usefulness parameters= ;;
+        arbiter) sources=$arbiter top=record_reset_arbiter parameters= ;;
+        access) sources=$access top=record_reset_access parameters= ;;
+        *) sources=$engines top=record_reset_engine parameters="-G ENGINE=$engine"; engine=$((engine + 1)) ;;
+    esac
+    yosys -q -l "$work/$task.log" -p "read_slang $(echo $sources) --top $top $parameters; hierarchy -top $top;
+        proc; memory; flatten; opt_clean; write_rtlil $work/$task.flat.il"
+    python3 tests/proofs/mutant106/ungate.py "$work/$task.flat.il" "$work/$task.il" > /dev/null
+done
+
+# four processes at most
+cd "$work"
+run() {
+    sby -f -d "$work/$1" "$here/record_reset.sby" $1 > "$work/$1.out" 2>&1
+}
+status=0
+for wave in "stride spatial temporal access" "stream usefulness arbiter"; do
+    jobs=
+    for task in $wave; do
+        run $task &
+        jobs="$jobs $!"
+    done
+    for job in $jobs; do
+        wait $job || true
+    done
+done
+for task in $tasks; do
+    grep "DONE" "$work/$task.out" | tail -1
+    if [ "${1:-}" = bad ]; then
+        # only a trace from the start state counts, an sby error or time-out must not pass
+        if ! grep -q "DONE (FAIL" "$work/$task.out" || ! grep -q "returned FAIL for basecase" "$work/$task.out"; then
+            echo "FAIL no trace from the start state shows the wrong mutant in task $task"
+            status=1
+        fi
+        grep "failed assertion" "$work/$task.out" | head -1
+    elif ! grep -q "DONE (PASS" "$work/$task.out"; then
+        status=1
+    fi
+done
+exit $status
