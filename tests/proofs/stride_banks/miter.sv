@@ -181,7 +181,8 @@ module stride_banks_miter #(
     // checks
     always_comb begin
         // ports
-        // every use of a slot's address and confidence in the arbiter is masked by that slot's valid
+        // the arbiter ignores a slot's address and confidence while its valid is low, as the arbiter task of
+        // tests/proofs/record_reset proves for every slot
         assert (valid_original == valid_mutant);
         assert (conflict_original == conflict_mutant);
         assert (done_original == done_mutant);
