@@ -1115,25 +1115,30 @@ module prefetch_coordinator_tb;
         expect_takes("stride beside a masked temporal duplicate", lines, STRIDE);
     endtask
 
-    // Sixteen stream requests after a core reset fill the filter, and after a second reset the sixteenth line
-    // comes again as the second pick. Reset clears every valid bit, so it must be issued, though the entry
-    // keeps the line.
+    // Sixteen stream requests after a core reset fill the filter. Reset clears every valid bit but the entries
+    // keep their lines, so after a second reset the same records must give the same sixteen requests, each line
+    // meeting its old entry before it is overwritten. After a third reset the sixteenth line comes again as the
+    // second pick.
     task automatic filter_after_reset();
         logic [21:0] page = 22'h1_2800;
         logic [21:0] other_page = 22'h1_2900;
         logic [33:0] lines [$];
+        logic [5:0] played_slice;
 
         quiesce();
-        core_reset(8);
-        idle(4);
-        taken.delete();
-        for (int line = 0; line < 14; line++) begin
-            send(line_address(page, line), 6'd12, 1'b1);
-            idle(3);
+        for (int round = 0; round < 2; round++) begin
+            core_reset(8);
+            idle(4);
+            taken.delete();
+            for (int line = 0; line < 14; line++) begin
+                send(line_address(page, line), 6'd12, 1'b1);
+                idle(3);
+            end
+            quiesce();
+            take_lines(lines, page, 3, 18);
+            expect_takes(round == 0 ? "sixteen stream requests after reset"
+                                    : "sixteen stream requests again after a second reset", lines, STREAM);
         end
-        quiesce();
-        take_lines(lines, page, 3, 18);
-        expect_takes("sixteen stream requests after reset", lines, STREAM);
 
         core_reset(8);
         idle(4);
@@ -1147,6 +1152,21 @@ module prefetch_coordinator_tb;
         lines = '{line_address(other_page, 3), line_address(other_page, 4), line_address(page, 18),
                   line_address(page, 19)};
         expect_takes("filter entries after reset", lines, STREAM);
+
+        // Entry 0 loads the empty pick while reset holds the gate open, so it keeps address 0, which only slice 0
+        // can request. That slice's first pick after a reset must still be line 0 of page 0.
+        quiesce();
+        played_slice = slice;
+        slice = 6'd0;
+        core_reset(8);
+        idle(4);
+        taken.delete();
+        send(line_address(22'h0, 3), 6'd12, 1'b1);
+        send(line_address(22'h0, 2), 6'd12, 1'b1);
+        quiesce();
+        lines = '{line_address(22'h0, 0)};
+        expect_takes("address 0 as the first pick after reset", lines, STREAM);
+        slice = played_slice;
     endtask
 
     // windows at each contention level, accuracy barring and promotion
