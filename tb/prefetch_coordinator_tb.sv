@@ -1909,64 +1909,74 @@ module prefetch_coordinator_tb;
                     fail($sformatf("temporal entry of line %0d of page %0d lost", line, j));
     endtask
 
-    // one row accessed twice among two other rows of its bank and then once more shows both updates
+    // One row accessed twice among two other rows of its bank and then once more shows both updates, in every
+    // bank. The stride bank is page bits 1:0 xor requester bits 1:0, the spatial bank is {page bit 0, line bit 5}
+    // and the temporal bank is line bits 1:0 xor page bits 5:4.
     task automatic table_hazards();
         string patterns [3] = '{"XXYZ", "XYXZ", "XYZX"};
+        logic [5:0] requester = 6'd30;
         logic [33:0] lines [$];
         logic [33:0] row_x [2];
         logic [33:0] row_y;
         logic [33:0] row_z;
         logic [33:0] probe;
         logic [21:0] page;
+        int region;
+        int offset;
         int x;
 
         for (int engine = 0; engine < 4; engine++) begin
             if (engine == STREAM)
                 continue;
             enable_engines(4'(1 << engine));
-            foreach (patterns[p]) begin
-                page = 22'h1_3000 + 22'(64 * p + 16 * engine);
-                case (engine)
-                    STRIDE: begin
-                        row_x[0] = line_address(page, 0);
-                        row_x[1] = line_address(page, 2);
-                        row_y = line_address(page + 4, 0);
-                        row_z = line_address(page + 8, 0);
-                        probe = line_address(page, 4);
-                        lines = '{line_address(page, 6), line_address(page, 8)};
-                    end
-                    SPATIAL: begin
-                        row_x[0] = line_address(page, 5);
-                        row_x[1] = line_address(page, 9);
-                        row_y = line_address(page + 2, 5);
-                        row_z = line_address(page + 4, 5);
-                        probe = line_address(page, 1);
-                        lines = '{line_address(page, 5), line_address(page, 9)};
-                    end
-                    default: begin
-                        row_x[0] = line_address(page, 4);
-                        row_x[1] = line_address(page, 4);
-                        row_y = line_address(page, 8);
-                        row_z = line_address(page, 12);
-                        probe = row_x[0];
-                        lines = '{row_y, row_z};
-                    end
-                endcase
-                taken.delete();
-                x = 0;
-                for (int i = 0; i < 4; i++)
-                    if (patterns[p][i] == "X") begin
-                        send(row_x[x], 6'd30);
-                        x++;
-                    end
-                    else begin
-                        send(patterns[p][i] == "Y" ? row_y : row_z, 6'd30);
-                    end
-                idle(12);
-                send(probe, 6'd30);
-                idle(20);
-                expect_takes({"accesses ", patterns[p], " in one bank"}, lines, engine);
-            end
+            for (int bank = 0; bank < 4; bank++)
+                foreach (patterns[p]) begin
+                    page = 22'h1_3000 + 22'(256 * bank + 64 * p + 16 * engine);
+                    case (engine)
+                        STRIDE: begin
+                            page += 22'(2'(bank) ^ requester[1:0]);
+                            row_x[0] = line_address(page, 0);
+                            row_x[1] = line_address(page, 2);
+                            row_y = line_address(page + 4, 0);
+                            row_z = line_address(page + 8, 0);
+                            probe = line_address(page, 4);
+                            lines = '{line_address(page, 6), line_address(page, 8)};
+                        end
+                        SPATIAL: begin
+                            page += 22'(bank >> 1);
+                            region = 32 * (bank % 2);
+                            row_x[0] = line_address(page, region + 5);
+                            row_x[1] = line_address(page, region + 9);
+                            row_y = line_address(page + 2, region + 5);
+                            row_z = line_address(page + 4, region + 5);
+                            probe = line_address(page, region + 1);
+                            lines = '{row_x[0], row_x[1]};
+                        end
+                        default: begin
+                            offset = int'(2'(bank) ^ page[5:4]);
+                            row_x[0] = line_address(page, 4 + offset);
+                            row_x[1] = row_x[0];
+                            row_y = line_address(page, 8 + offset);
+                            row_z = line_address(page, 12 + offset);
+                            probe = row_x[0];
+                            lines = '{row_y, row_z};
+                        end
+                    endcase
+                    taken.delete();
+                    x = 0;
+                    for (int i = 0; i < 4; i++)
+                        if (patterns[p][i] == "X") begin
+                            send(row_x[x], requester);
+                            x++;
+                        end
+                        else begin
+                            send(patterns[p][i] == "Y" ? row_y : row_z, requester);
+                        end
+                    idle(12);
+                    send(probe, requester);
+                    idle(20);
+                    expect_takes($sformatf("accesses %s in bank %0d", patterns[p], bank), lines, engine);
+                end
         end
     endtask
 
@@ -2100,7 +2110,7 @@ module prefetch_coordinator_tb;
         #1;
         case (test)
             "throttle": budget_cycles = 36000;
-            "tables": budget_cycles = 24000;
+            "tables": budget_cycles = 26000;
             "dueling": budget_cycles = 28000;
             "random": budget_cycles = 40000;
             default: budget_cycles = 12000;
