@@ -1380,6 +1380,73 @@ module prefetch_coordinator_tb;
             if (level_of(counters[0], engine) != (level_of(status, engine) == 3 ? 3 : level_of(status, engine) + 1))
                 fail($sformatf("engine %0d at level %0d after a whole epoch barred at level %0d", engine,
                                level_of(counters[0], engine), level_of(status, engine)));
+
+        // a fresh epoch with counts on the level bounds
+        configure(DEFAULTS[0], DEFAULTS[1], DEFAULTS[2], DEFAULTS[3]);
+        core_reset(8);
+        until_edge(reset_edge + 300);
+        samples_on_level_bounds();
+    endtask
+
+    // In the first epoch after a reset, stride prefetches fill all eight ways of a bank-0 row and of a bank-1
+    // row, and every one of them is then used. Five more stride samples are never used, so 16 used of 21 sits
+    // exactly on the level-3 bound and a credit lost in any way gives level 2. The spatial engine issues nine
+    // samples in the same epoch and one is used, which gives level 0.
+    task automatic samples_on_level_bounds();
+        logic [5:0] requester = 6'd16;
+        logic [21:0] used_pages [16];
+        logic [21:0] page;
+        int trained [2][3] = '{'{17, 22, 27}, '{33, 38, 43}};
+
+        // Steps of 5, which the stream engine does not follow. Pages 0 to 7 predict line 32 into one bank-0 row,
+        // pages 8 to 15 line 48 into one bank-1 row, and the last five line 32 into another bank-0 row.
+        for (int i = 0; i < 21; i++) begin
+            page = 22'h2_6000 + 22'(i < 16 ? 32 * (i % 8) + i / 8 : 32 * (i - 16) + 2);
+            if (i < 16)
+                used_pages[i] = page;
+            for (int j = 0; j < 3; j++) begin
+                send(line_address(page, trained[i / 8 == 1][j]), requester, 1'b1);
+                idle(3);
+            end
+        end
+        idle(40);
+        foreach (used_pages[i]) begin
+            send(line_address(used_pages[i], i < 8 ? 32 : 48), requester, 1'b1);
+            idle(3);
+        end
+
+        // Eight spatial footprints {3, 16} replayed from line 2, whose line 16 the shadow tags still hold. A
+        // ninth has its line 16 pushed out of the shadow row by eight others before the replay, and is used.
+        for (int i = 0; i < 9; i++) begin
+            page = i < 8 ? 22'h2_7004 + 22'(32 * i) : 22'h2_7005;
+            send(line_address(page, 3), requester, 1'b1);
+            idle(3);
+            send(line_address(page, 16), requester, 1'b1);
+            idle(3);
+            if (i == 8)
+                for (int k = 1; k <= 8; k++) begin
+                    send(line_address(page + 22'(32 * k), 16), requester, 1'b1);
+                    idle(3);
+                end
+            send(line_address(page, 2), requester, 1'b1);
+            idle(20);
+        end
+        send(line_address(page, 16), requester, 1'b1);
+
+        until_edge(epoch_end(1) - 2);
+        if (model.issued_samples[STRIDE] != 12'd21 || model.useful_samples[STRIDE] != 12'd16
+                || model.issued_samples[SPATIAL] != 12'd9 || model.useful_samples[SPATIAL] != 12'd1)
+            fail($sformatf("samples before the epoch edge: stride %0d used of %0d, spatial %0d used of %0d",
+                           model.useful_samples[STRIDE], model.issued_samples[STRIDE],
+                           model.useful_samples[SPATIAL], model.issued_samples[SPATIAL]));
+        until_edge(epoch_end(1) + 40);
+        check_counters();
+        if (level_of(counters[0], STRIDE) != 3)
+            fail($sformatf("stride engine with 16 of 21 samples used measured at level %0d",
+                           level_of(counters[0], STRIDE)));
+        if (level_of(counters[0], SPATIAL) != 0)
+            fail($sformatf("spatial engine with 1 of 9 samples used measured at level %0d",
+                           level_of(counters[0], SPATIAL)));
     endtask
 
     // Laps of 40 sampled lines, at most two to a set, and 10 lines of one sampled set, which its 8 ways cannot
@@ -2111,7 +2178,7 @@ module prefetch_coordinator_tb;
         case (test)
             "throttle": budget_cycles = 36000;
             "tables": budget_cycles = 26000;
-            "dueling": budget_cycles = 28000;
+            "dueling": budget_cycles = 32000;
             "random": budget_cycles = 40000;
             default: budget_cycles = 12000;
         endcase
