@@ -174,3 +174,66 @@ original and the mutant block, since the temporal engine's confidence is a const
 blocks that the mutation does not reach or, through the usefulness tracker and the throttle, from the arbiter's
 registered outputs. Both copies of each product start from one state with equal memory contents, X from the macros
 is a free value in each copy, and the clock gate and the fakeram read ports are hand-written models.
+
+Seed 4 survivors
+----------------
+
+The seed 4 draw (``signoff run --only mutants --seed 4 -j 4``, output folder ``build/signoff/s4``) passed its bars but
+left five survivors that a short test reaches. Each is now caught by a check in an existing run, and no run was added.
+Every check was seen to fail on its drawn mutant (bank 0 way 7 for mutant 90, bank 1 way 6 for 106), and the wider fault
+it stands for was applied by hand to each bank, way or entry in a copy of the RTL outside the repository.
+
+=========================================  =====================================================================
+survivor                                   check that catches it
+=========================================  =====================================================================
+5, filter entry 9 valid after reset        filter run: after a second reset the same fourteen stream records
+                                           must give the same sixteen requests, ``pf_valid 0, model 1 at edge
+                                           3878``
+110, forwarding of temporal index bank 0   tables run: the three hazard patterns in all four banks of each
+                                           engine, ``pf_valid 0, model 1 at edge 13852``
+90 and 106, credit of one shadow way       dueling run: 16 used of 21 stride samples on the level-3 bound,
+                                           ``stride engine with 16 of 21 samples used measured at level 2``
+99, bit 3 of the spatial useful count      dueling run: 1 used of 9 spatial samples, ``spatial engine with 1 of
+                                           9 samples used measured at level 3``
+=========================================  =====================================================================
+
+Before this change the hazard patterns used one bank of each engine (stride 2, spatial 0, temporal 3). A line is
+placed in a bank by page bits 1:0 xor requester bits 1:0 (stride), by page bit 0 and line bit 5 (spatial), and by line
+bits 1:0 xor page bits 5:4 (temporal). Forwarding from a pending or parked write, removed by hand in each of the twelve
+banks, fails the bank's own patterns.
+
+The filter keeps each entry's line across a reset. The second reset of the filter run now replays the records of the
+first, so each line meets its old entry before the pick overwrites it. Entry 0 is the exception, because reset holds the
+filter's gate open and the entry loads the empty pick, which is address 0. A fourth reset therefore plays slice 0 for
+one step, and lines 3 and 2 of page 0 must give line 0 as the first pick. A reset value of 1 in any of the sixteen
+entries fails the run.
+
+The shadow-tag check runs in a fresh epoch after a core reset at the end of the dueling run, so that every row is empty
+and ways fill from way 0. Stride prefetches fill all eight ways of a bank-0 row and of a bank-1 row, and demand accesses
+use each of them. Five more stride samples go unused, so 16 of 21 sits exactly on the level-3 bound (4 x 16 >= 3 x 21)
+and one lost credit gives level 2. In the same epoch eight spatial footprints are replayed while the shadow tags still
+hold their line, and a ninth after its line was pushed out of the row, so 1 of 9 samples is used. Mutant 99 counts 9
+used and measures level 3 in place of 0. A guard fails the run unless the model holds exactly these counts before the
+edge.
+
+==========================================  =============================  ==============================
+figure                                      before (``s4``)                after
+==========================================  =============================  ==============================
+mutants caught (all), seed 4                26 of 30                       27 of 30 (``tb3_s4``)
+mutants caught (control), seed 4            15 of 20                       19 of 20 (``tb3_s4``)
+mutants caught (all), default draw          n/a                            29 of 30 (``tb3_default``)
+mutants caught (control), default draw      n/a                            19 of 20 (``tb3_default``)
+lines covered                               n/a                            99.8% (865 of 867)
+branches covered                            n/a                            99.7% (296 of 297)
+``rtl_simulation_s``                        n/a                            1.088
+``bench_cycles`` (workload)                 5,748                          5,748
+cycles of the filter run                    4,819                          5,013
+cycles of the tables run                    21,091                         22,084
+cycles of the dueling run                   25,067                         29,769
+cycles of all eleven runs                   137,385                        143,274
+==========================================  =============================  ==============================
+
+The default draw (``--only bench,coverage,mutants -j 4``, output folder ``build/signoff/tb3_default``) leaves the
+survivors 23 and 106 of bench-4. The watchdogs of the tables and dueling runs were raised to 26,000 and 32,000 cycles.
+Run cycles were read from the ``FIGURE cycles`` line of each run on the RTL. Seed 4 survivors 2 (throttle compare), 14
+(spatial clock-gate enable), 30 (spatial bank 2 parked write) and 97 (counter snapshot carry) were not looked at here.
