@@ -335,11 +335,12 @@ ci:
 	$(MAKE) -j 4 BENCH_JOBS=6 PLACED_ODB=$(BUILD)/global.odb ci-parts
 ci-parts: model bench proofs ci-flow
 
-# The equivalence proof of mutant 106, which no test can catch, and its checks on a wrong mutant and on an
-# arbiter that reads an invalid slot's address. Both share one work folder, so the second waits for the first.
-.PHONY: proofs proof-mutant106 proof-mutant106-bad
-proofs: proof-mutant106 proof-mutant106-bad
-proof-mutant106:
-	sh tests/proofs/mutant106/run.sh
-proof-mutant106-bad: proof-mutant106
-	sh tests/proofs/mutant106/run.sh bad
+# Equivalence proofs of the mutants that no test can catch, each with its check on a wrong mutant. A proof and its
+# check share one work folder, so the check waits for the proof.
+PROOFS := mutant106 shadow_rows stride_banks filter_pointer record_reset
+.PHONY: proofs $(addprefix proof-,$(PROOFS)) $(addsuffix -bad,$(addprefix proof-,$(PROOFS)))
+proofs: $(addprefix proof-,$(PROOFS)) $(addsuffix -bad,$(addprefix proof-,$(PROOFS)))
+$(addsuffix -bad,$(addprefix proof-,$(PROOFS))): proof-%-bad: proof-%
+	sh tests/proofs/$*/run.sh bad
+$(addprefix proof-,$(PROOFS)): proof-%:
+	sh tests/proofs/$*/run.sh
