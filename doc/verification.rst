@@ -15,6 +15,41 @@ The self-checking testbench (``tb/``) compares the design with the cycle-level r
 cycle. Its eleven runs are listed in ``design.json`` and take under two seconds together on the RTL. ``make bench`` runs
 them with coverage and mutants, and is part of continuous integration.
 
+Sign-off holds the testbench to its mutant bars on one draw. The draws of ``--seed`` 2 to 5 are run as well
+(``signoff run --only mutants --seed N``), and each meets both bars: 29, 26, 28, 27 and 26 of 30 over all modules
+and 19, 19, 20, 19 and 19 of 20 in control logic, for the default draw and seeds 2 to 5 (bench-6, on 6fba8c1). A
+survivor that a short test can reach is answered by a check in one of the eleven runs. One that no input can expose
+is answered by an equivalence proof in ``tests/proofs``, which ``make proofs`` runs with its check on a wrong design.
+Every proof builds a product of the original and the mutated module with sby, starts from zeros, and proves by
+k-induction that every output stays equal. The macros are cut, with free read data that is shared only where both
+copies read the same row on the same edge, and the clock gates and the SRAM read ports are hand-written models. That
+nothing but the arbiter reads an engine's candidates is read from the RTL and not proved, as is the equality of the
+arbiter's other inputs in both blocks.
+
+===================  ======================================================  ======================================
+proof                mutants                                                 check on a wrong design
+===================  ======================================================  ======================================
+``mutant106``        default draw 106, the history gate's ``busy`` term      a flipped stored line; an arbiter that
+                                                                             reads an invalid slot
+``shadow_rows``      seed 2 mutants 2 and 24, shadow row fields that         the engine field of a prefetched line
+                     nothing reads                                           cleared; RRPV bit 22 freed
+``stride_banks``     seed 2 mutants 20 and 105, stride bank write and chip   a write while idle; a read with write
+                     enables stuck at 1                                      enable
+``record_reset``     seed 3 mutant 14, bit 3 of ``record_addr``'s reset      the bit inverted in every cycle; an
+                     value                                                   arbiter that reads an invalid slot
+``filter_pointer``   seed 5 mutant 15, the filter's write pointer reset to   entry 4 left valid after reset
+                     4
+``clock_gates``      seed 2 mutant 12, seed 3 mutant 21, seed 4 mutant 14,   a gate enable without one of its
+                     seed 5 mutant 21, an engine's clock gate held open      terms; a duplicate compare without
+                                                                             the valid
+===================  ======================================================  ======================================
+
+Six survivors are not proved. On seed 4, mutant 2 (bit 0 of the occupancy level in the contention compare) was read
+over its 16 value pairs and gives the same larger level, mutant 30 adds idle reads of spatial bank 2, and control
+mutant 97 needs 65,536 spatial issues before a counter is read. On seed 5, mutants 2 (RRPV aging in shadow bank 1), 5
+(bit 26 of a parked bank 1 word) and control mutant 93 (the duplicate compare's choice of loser) were not analysed.
+``runs/bench.rst`` lists every survivor of the five draws with its answer.
+
 Own checks
 ----------
 

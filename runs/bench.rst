@@ -175,10 +175,46 @@ blocks that the mutation does not reach or, through the usefulness tracker and t
 registered outputs. Both copies of each product start from one state with equal memory contents, X from the macros
 is a free value in each copy, and the clock gate and the fakeram read ports are hand-written models.
 
-Seed 4 survivors
-----------------
+Run bench-5
+-----------
 
-The seed 4 draw (``signoff run --only mutants --seed 4 -j 4``, output folder ``build/signoff/s4``) passed its bars but
+Run bench-5 is ``signoff run --only bench,coverage,mutants`` on e84a845, the commit of release-2, and
+``signoff run --only mutants`` with ``--seed`` 2, 3, 4 and 5 on the same commit, 3 to 5 jobs each. The bench of
+836d211 was held to the bars on the default draw only. With ``--seed 2`` it caught 24 of 30 over all modules and 17 of 20 in
+control logic, under the bar of 26, and with ``--seed 3`` 27 of 30; those runs' logs were not kept. Bench-5 adds four
+checks, each written from the interface description of the behaviour that a survivor broke.
+
+* The filter run resets the core, fills the filter with sixteen stream requests, resets again and brings the sixteenth
+  line as the second pick. Reset clears every valid bit, so the line must be issued (seed 2 mutant 15, bit 15 of a
+  written valid stuck at 1).
+* The throttle run drives the temporal engine to level 0 with useless samples and lifts it back through barred epochs,
+  so that it reaches the stride engine's level 3 at an epoch edge while the mask still bars it. One line then comes in
+  temporal slot 6 and stride slot 1 in that cycle. The masked temporal slot has the higher key and still removes the
+  stride duplicate, so the line is not issued for that record (seed 2 mutant 95, the duplicate compare).
+* The tables run sends, in every temporal index bank at rows 0 and 255, an alias of a line's index row directly ahead
+  of the line. The line must take the alias's entry from the access ahead and miss (seed 2 mutant 3, forwarding only
+  for the same row).
+* The tables run also misses two sampled sets of shadow bank 1 in turn, so that neither row can hold its lines and
+  every temporal prefetch into them is used. The temporal engine must be measured at level 3 over the epoch (seed 3
+  mutant 26, the engine field of a bank 1 insertion).
+
+===========  ==================  ==================  =================================================================
+draw         all modules         control logic       survivors
+===========  ==================  ==================  =================================================================
+default      29 of 30            19 of 20            23, 106
+seed 2       26 of 30            19 of 20            2, 12, 20, 24; control 105
+seed 3       28 of 30            20 of 20            14, 21
+seed 4       26 of 30            15 of 20            2, 5, 14, 30; control 90, 97, 99, 106, 110
+seed 5       26 of 30            18 of 20            2, 5, 15, 21; control 93, 98
+===========  ==================  ==================  =================================================================
+
+Every draw meets both bars. Lines and branches stay at 99.8% and 99.7%, and ``bench_cycles`` of the workload run at
+5,748. The notes of each draw are in ``mutant_draws.txt``.
+
+Run bench-6
+-----------
+
+The seed 4 draw of bench-5 (``signoff run --only mutants --seed 4``) passed its bars but
 left five survivors that a short test reaches. Each is now caught by a check in an existing run, and no run was added.
 Every check was seen to fail on its drawn mutant (bank 0 way 7 for mutant 90, bank 1 way 6 for 106), and the wider fault
 it stands for was applied by hand to each bank, way or entry in a copy of the RTL outside the repository.
@@ -217,12 +253,12 @@ used and measures level 3 in place of 0. A guard fails the run unless the model 
 edge.
 
 ==========================================  =============================  ==============================
-figure                                      before (``s4``)                after
+figure                                      before (bench-5)             after
 ==========================================  =============================  ==============================
-mutants caught (all), seed 4                26 of 30                       27 of 30 (``tb3_s4``)
-mutants caught (control), seed 4            15 of 20                       19 of 20 (``tb3_s4``)
-mutants caught (all), default draw          n/a                            29 of 30 (``tb3_default``)
-mutants caught (control), default draw      n/a                            19 of 20 (``tb3_default``)
+mutants caught (all), seed 4                26 of 30                       27 of 30           
+mutants caught (control), seed 4            15 of 20                       19 of 20           
+mutants caught (all), default draw          n/a                            29 of 30                  
+mutants caught (control), default draw      n/a                            19 of 20                  
 lines covered                               n/a                            99.8% (865 of 867)
 branches covered                            n/a                            99.7% (296 of 297)
 ``rtl_simulation_s``                        n/a                            1.088
@@ -233,7 +269,55 @@ cycles of the dueling run                   25,067                         29,76
 cycles of all eleven runs                   137,385                        143,274
 ==========================================  =============================  ==============================
 
-The default draw (``--only bench,coverage,mutants -j 4``, output folder ``build/signoff/tb3_default``) leaves the
+The figures after the change are from the bench of 093203b (``--only bench,coverage,mutants`` and ``--only mutants --seed 4``, 4 jobs each). The default draw leaves the
 survivors 23 and 106 of bench-4. The watchdogs of the tables and dueling runs were raised to 26,000 and 32,000 cycles.
 Run cycles were read from the ``FIGURE cycles`` line of each run on the RTL. Seed 4 survivors 2 (throttle compare), 14
 (spatial clock-gate enable), 30 (spatial bank 2 parked write) and 97 (counter snapshot carry) were not looked at here.
+
+The five draws were run again on 6fba8c1, whose bench is that of bench-6 (``--only bench,coverage,mutants`` and
+``--only mutants --seed`` 2 to 5, 3 jobs each). Lines and branches are 99.8% and 99.7%, ``bench_cycles`` 5,748, and the
+eleven runs take 0.96 s on the RTL.
+
+===========  ==================  ==================  =================================================================
+draw         all modules         control logic       survivors
+===========  ==================  ==================  =================================================================
+default      29 of 30            19 of 20            23, 106
+seed 2       26 of 30            19 of 20            2, 12, 20, 24; control 105
+seed 3       28 of 30            20 of 20            14, 21
+seed 4       27 of 30            19 of 20            2, 14, 30; control 97
+seed 5       26 of 30            19 of 20            2, 5, 15, 21; control 93
+===========  ==================  ==================  =================================================================
+
+The survivors that are left, and what answers each:
+
+===========  =============================================  =======================================================
+draw         survivor                                       answer
+===========  =============================================  =======================================================
+default      23, engine-order constant of the winner        proved equal by ``equiv_simple`` (bench-3)
+default      106, ``busy`` term of the history gate         proved, ``tests/proofs/mutant106``
+seed 2       2, engine field of a bank 1 demand line        proved, ``tests/proofs/shadow_rows``
+seed 2       24, bit 30 of a parked usefulness word         proved, ``tests/proofs/shadow_rows``
+seed 2       12, stride gate held open by its SE pin        proved, ``tests/proofs/clock_gates``
+seed 2       20 and 105, stride bank write and chip         proved, ``tests/proofs/stride_banks``
+             enables stuck at 1
+seed 3       14, bit 3 of ``record_addr``'s reset value     proved, ``tests/proofs/record_reset``
+seed 3       21, usefulness gate held open                  proved, ``tests/proofs/clock_gates``
+seed 4       14, spatial gate enable stuck at 1             proved, ``tests/proofs/clock_gates``
+seed 4       2, bit 0 of the occupancy level in the         not proved by a tool; the 16 value pairs were read, and
+             contention compare                             the compare picks the larger level, which is the same
+                                                            where the mutant differs
+seed 4       30, spatial bank 2 ``parked_valid`` stuck in   not proved; read as adding idle reads of bank 2, whose
+             its chip enable                                data reaches only invalid candidates, and a bank 2
+                                                            probe passed under the mutant
+seed 4       97, low-half compare of a 32-bit counter       not reached; it needs 65,536 spatial issues before the
+                                                            counter is read
+seed 5       15, bit 2 of the filter's write pointer at     proved, ``tests/proofs/filter_pointer``
+             reset
+seed 5       21, stream gate held open                      proved, ``tests/proofs/clock_gates``
+seed 5       2, RRPV aging of shadow bank 1                 not analysed
+seed 5       5, bit 26 of a parked usefulness word of       not analysed; bits 31:24 of a way are read by nothing,
+             bank 1                                         as for seed 2 mutant 24, but no proof was run for it
+seed 5       93, the duplicate compare's choice of loser    not analysed
+===========  =============================================  =======================================================
+
+``make proofs`` runs every proof above and its check on a wrong design, which must fail from the start state.

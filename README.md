@@ -59,7 +59,7 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 | clock insertion | met on route-13: 326.8 ps at SS (runs/route12.rst). Four attempts before it missed: route-8 364.0 ps, route-9 and route-10 353.2 ps, route-11 358.5 ps with a buffer at the pin, route-12 stopped (a doubled width on the tree above the leaves, which the width tables refuse: 390 rect-only router markers). The cause was the port's 167 um net on M5 to the root and the slow edge it gave the root buffer |
 | hold margin at FF | +2.3 ps at FF (signoff-10, signoff-11): met, with little margin. The hold-buffer stage mends what stays under 0 ps after the threshold swaps, and did so on route-11 (eco-trial-2); it adds no margin where the swaps reach 0 |
 | scan inputs' hold in the views | in the view check of route-13's hand-off views, `scan_en` and `scan_in` have -1.83 ps of hold at FF under the hand-off constraints' budget, flat and model alike (route-10's views: +13.40 ps). Sign-off's hold is met (+2.3 ps). The integration notes state the arrival that the level above must keep; the budget itself was not changed |
-| hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. The crafted cases in `make own-checks` cover the apply step's unknown endpoint and moved cell. `eco-buffer-count-bad` fails, because insert_buffer stops on its dont_touch flop (RSZ-3017) before the count rule, which has never been seen to fail |
+| hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. In `make own-checks`, `eco-buffer-bad` (an endpoint the database does not hold) and `eco-buffer-moved-bad` (a tap cell left SUGGESTED, which legalization moves) each stop the apply step with their own error on route-13. The cell-count rule has never been seen to fail. Its case, `eco-buffer-count-bad`, stops on RSZ-3017 before the rule, because no input is known that makes insert_buffer add other than one cell. It is a listed miss, which every `make signoff` runs and reports without letting it decide the run |
 | hold repair time at global route | route-8's routing stage spent 57 minutes in hold repair on the old machine; a tree-stage hold margin of 15 ps cut it to 8 minutes but doubled the hold buffers (hold-trial-1) and was not taken |
 | CI time | met: 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
 | duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body, and the proof's arbiter product repeats the arbiter's ports, which a two-copy product needs |
