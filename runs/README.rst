@@ -5,130 +5,137 @@ Each run that decided something has a record beside this table. Setup is at the 
 corner (FF), with 5% OCV and the clock uncertainty, in function mode with ``scan_en`` held low, on ideal clocks until
 the tree is built. Area is given as cells and core outline.
 
-=======  =========  ======================  ========  ========  ========  ========  ====  ===========================
-run      stage      change                  WNS (ps)  TNS (ns)  hold      overflow  DRC   area and clock
-=======  =========  ======================  ========  ========  ========  ========  ====  ===========================
-place-1  placement  first full RTL,         -602      -698      n/a       n/a       n/a   64,246 cells at synthesis,
-                    ``FILTER_DEPTH`` 32                                                   core 221.78 x 266.22 um
-place-2  placement  ``FILTER_DEPTH`` 16,    -48.5     -7.58     n/a       n/a       n/a   55,623 cells at synthesis,
-                    fanout bound, setup                                                   51,221 placed, core
-                    repair at placement                                                   217.57 x 261.09 um
-cts-2    global     one buffer beside each  -31.3     n/a       met       0         n/a   skew 93.5 ps, insertion
-         route      macro clock pin                                                       377.7 ps on global routes
-cts-3    global     leaf clusters of 12     -9.2      n/a       -2.8 ps   0         n/a   skew 85.6 ps, insertion
-         route      sinks and 30 um                                                       379.8 ps
-cts-4    global     macros kept off the     -6.8      -0.0125   -10.2 ps  0         n/a   skew 76.4 ps, insertion
-         route      ends of the flops'                                                    370.6 ps, hold buffers
-                    latency range                                                         3.09% of cell area
-route-1  global     second repair round on  -15.2     -0.0216   met       0         n/a   skew 76.4 ps, insertion
-         route      the final routes                                                      370.6 ps, hold buffers
-                                                                                          3.10%, SLVT 2.41%
-route-1  detailed   first detailed route,   -61.0     -1.70     -5.1 ps   n/a       9     55,714 placed cells,
-         route      fill and GDS;                                                         utilization 54.1%
-                    timed by signoff-1
-route-2  placement  RTL of the freeze,      -80.5     -65.9     n/a       n/a       n/a   51,393 cells after repair
-                    1 um gap between
-                    stacked macros
-route-2  clock      setup margin 20 ps,     -82.0     -1.89     met       n/a       n/a   skew 68.4 ps, insertion
-         tree       hold margin 10 ps                                                     367.7 ps on placement
-                                                                                          estimates, hold buffers
-                                                                                          4.63%
-route-2  global     setup margin 40 ps,     -22.0     -0.0327   met       0         n/a   28 pins over the slew
-         route      hold 15 ps, slew and                                                  limit, worst 416.6 ps
-                    capacitance 20%
-route-2  detailed   M6 and M7 straps;       -49.1     -0.0882   -5.8 ps   n/a       0     33 pins over the slew
-         route      extracted, before the                                                 limit
-                    repair stage
-route-2  repair     28 threshold swaps      met       0         met       n/a       0     no slew violation; SLVT
-         stage      on the extracted                                                      3.46%, hold buffers 6.94%
-                    routes
-route-3  clock      grid from the drop      -49.8     -1.21     -3.7 ps   n/a       n/a   four sinks moved onto
-         tree       map, sinks on leaves,                                                 leaves, 3,620 hold buffers
-                    hold margin 5 ps
-route-3  global     as route-2              -10.2     n/a       met       0         n/a   14 pins over the slew
-         route                                                                            limit, worst 457 ps; cut
-                                                                                          off in detailed routing
-route-4  global     buffers kept in setup   -63.6     -0.110    met       0         n/a   9 pins over the slew
-         route      repair, last                                                          limit, worst 537 ps;
-                    electrical repair                                                     detailed routing refused
-gr-      global     repair rounds on the    met       0         met       0         n/a   no pin over the limits
-trial-1  route      final global routes                                                   after four rounds
-route-5  detailed   route-4 with the        n/a       n/a       n/a       n/a       198   after 15 iterations in
-         route      repair rounds                                                         176 minutes, not finished
-spread-  global     padding on crowded      -190.7    -9.80     met       n/a       n/a   3,180 cells moved, up to
-trial-1  route      cells                                                                 27 um; not landed
-gr-      global     40% of M2 to M4 in      n/a       n/a       n/a       n/a       n/a   first global route not
-trial-2  route      crowded windows                                                       ended in 68 minutes
-place-   placement  routability mode,       n/a       n/a       n/a       n/a       n/a   no cell inflated
-trial-1             target 1.01 and 0.90                                                  (estimate 0.97); stopped
+==========  =========  ======================  ========  ========  ========  ========  ====  ===========================
+run         stage      change                  WNS (ps)  TNS (ns)  hold      overflow  DRC   area and clock
+==========  =========  ======================  ========  ========  ========  ========  ====  ===========================
+place-1     placement  first full RTL,         -602      -698      n/a       n/a       n/a   64,246 cells at synthesis,
+                       ``FILTER_DEPTH`` 32                                                   core 221.78 x 266.22 um
+place-2     placement  ``FILTER_DEPTH`` 16,    -48.5     -7.58     n/a       n/a       n/a   55,623 cells at synthesis,
+                       fanout bound, setup                                                   51,221 placed, core
+                       repair at placement                                                   217.57 x 261.09 um
+cts-2       global     one buffer beside each  -31.3     n/a       met       0         n/a   skew 93.5 ps, insertion
+            route      macro clock pin                                                       377.7 ps on global routes
+cts-3       global     leaf clusters of 12     -9.2      n/a       -2.8 ps   0         n/a   skew 85.6 ps, insertion
+            route      sinks and 30 um                                                       379.8 ps
+cts-4       global     macros kept off the     -6.8      -0.0125   -10.2 ps  0         n/a   skew 76.4 ps, insertion
+            route      ends of the flops'                                                    370.6 ps, hold buffers
+                       latency range                                                         3.09% of cell area
+route-1     global     second repair round on  -15.2     -0.0216   met       0         n/a   skew 76.4 ps, insertion
+            route      the final routes                                                      370.6 ps, hold buffers
+                                                                                             3.10%, SLVT 2.41%
+route-1     detailed   first detailed route,   -61.0     -1.70     -5.1 ps   n/a       9     55,714 placed cells,
+            route      fill and GDS;                                                         utilization 54.1%
+                       timed by signoff-1
+route-2     placement  RTL of the freeze,      -80.5     -65.9     n/a       n/a       n/a   51,393 cells after repair
+                       1 um gap between
+                       stacked macros
+route-2     clock      setup margin 20 ps,     -82.0     -1.89     met       n/a       n/a   skew 68.4 ps, insertion
+            tree       hold margin 10 ps                                                     367.7 ps on placement
+                                                                                             estimates, hold buffers
+                                                                                             4.63%
+route-2     global     setup margin 40 ps,     -22.0     -0.0327   met       0         n/a   28 pins over the slew
+            route      hold 15 ps, slew and                                                  limit, worst 416.6 ps
+                       capacitance 20%
+route-2     detailed   M6 and M7 straps;       -49.1     -0.0882   -5.8 ps   n/a       0     33 pins over the slew
+            route      extracted, before the                                                 limit
+                       repair stage
+route-2     repair     28 threshold swaps      met       0         met       n/a       0     no slew violation; SLVT
+            stage      on the extracted                                                      3.46%, hold buffers 6.94%
+                       routes
+route-3     clock      grid from the drop      -49.8     -1.21     -3.7 ps   n/a       n/a   four sinks moved onto
+            tree       map, sinks on leaves,                                                 leaves, 3,620 hold buffers
+                       hold margin 5 ps
+route-3     global     as route-2              -10.2     n/a       met       0         n/a   14 pins over the slew
+            route                                                                            limit, worst 457 ps; cut
+                                                                                             off in detailed routing
+route-4     global     buffers kept in setup   -63.6     -0.110    met       0         n/a   9 pins over the slew
+            route      repair, last                                                          limit, worst 537 ps;
+                       electrical repair                                                     detailed routing refused
+gr-trial-1  global     repair rounds on the    met       0         met       0         n/a   no pin over the limits
+            route      final global routes                                                   after four rounds
+route-5     detailed   route-4 with the        n/a       n/a       n/a       n/a       198   after 15 iterations in
+            route      repair rounds                                                         176 minutes, not finished
+spread-     global     padding on crowded      -190.7    -9.80     met       n/a       n/a   3,180 cells moved, up to
+trial-1     route      cells                                                                 27 um; not landed
+gr-trial-2  global     40% of M2 to M4 in      n/a       n/a       n/a       n/a       n/a   first global route not
+            route      crowded windows                                                       ended in 68 minutes
+place-      placement  routability mode,       n/a       n/a       n/a       n/a       n/a   no cell inflated
+trial-1                target 1.01 and 0.90                                                  (estimate 0.97); stopped
 and -2
-place-   placement  target density 0.50     -21.6     -3.09     n/a       n/a       n/a   strip unchanged, 25 to 28
-trial-3                                                                                   signal pins per um2
-place-   placement  45% blockages over      -35.7     -17.0     n/a       n/a       n/a   strip unchanged
-trial-4             the channels' north
-                    ends
-route-6  detailed   route-5 restarted on    n/a       n/a       n/a       n/a       3     after 43 iterations, all
-         route      12 threads                                                            in one strip of the west
-                                                                                          temporal channel
-route-8  placement  blockages over the      -32.9     -12.9     n/a       n/a       n/a   worst window 13.5 pins
-                    temporal macros,                                                      per um2 (28.0 on route-5)
-                    two stages, density
-                    0.50
-route-8  clock      as route-3              -31.3     -0.10     -1.3 ps   n/a       n/a   4,925 hold buffers; SLVT
-         tree                                                                             1.4%
-route-8  global     as route-4, repair      met       0         met       0         n/a   skew 76.3 ps, insertion
-         route      rounds clean in one                                                   411.5 ps on global routes
-                    round
-route-8  detailed   0 markers after 71      met       0         -4.2 ps   n/a       0     3 h 10 min from the
-         route      minutes, 5 iterations                                                 netlist to the GDS
-route-8  repair     8 threshold swaps       met       0         met       n/a       0     signoff-7: hold -2.7 ps
-         stage                                                                            at FF on 2 scan-in paths
-hold-    global     tree hold margin 15 ps  met       0         met       0         n/a   9,205 tree hold buffers;
-trial-1  route                                                                            not taken
-ci-      placement  two stages, CI on the   -28.2     -12.9     n/a       n/a       n/a   51,586 cells after
-split               legal global                                                          repair; 4 threads beside
-                    placement, target                                                     route-7
-                    density 0.50
-eco-     repair     port budgets on the     met       0         -3.0 ps   n/a       n/a   8 threshold swaps; 2
-trial-1  stage      extracted routes, on                                                  endpoints left
-                    route-8's reroute
-tree-    clock      own-buffer sinks in     n/a       n/a       n/a       n/a       n/a   insertion 380.2 ps, skew
-trial-1  tree       the last twentieth                                                    56.2 ps at SS on placement
-                    raised, on route-8's                                                  estimates; 3,133 hold
-                    placement                                                             buffers
-route-9  clock      last quarter raised;    -11.6     n/a       -2.8 ps   n/a       n/a   1,941 hold buffers; SLVT
-         tree       budgets on estimated                                                  1.5%; insertion 387.8 ps
-                    routes                                                                on placement estimates
-route-9  global     as route-8              met       0         met       0         n/a   repair rounds clean in one
-         route                                                                            round
-route-9  detailed   0 markers after 5       n/a       n/a       -6.1 ps   n/a       0     3 h 15 min from the
-         route      iterations                                                            sources to the GDS
-route-9  repair     5 threshold swaps,      met       0         met       n/a       0     signoff-8: hold met in
-         stage      fast-only budgets                                                     both modes; insertion
-                    checked                                                               353.2 ps at SS
-root-    clock      BUFx12f at the          n/a       n/a       n/a       n/a       n/a   insertion 364.4 ps against
-trial-1  tree       ``clk`` pin                                                           387.8 on placement
-                                                                                          estimates
-route-   repair     route-9 again, new      +13.0     0         +0.3 ps   n/a       0     signoff-9: SIGNOFF PASS;
-10       stage      machine                                                               insertion 353.2 ps at SS,
-                                                                                          1 h 25 min to the GDS
-route-   repair     root-trial-1 through    met       0         -0.6 ps   n/a       0     insertion 358.5 ps at SS,
-11       stage      the whole flow                                                        skew 78.4 ps; taken out
-eco-     hold       one BUFx2 on route-     met       0         met       n/a       0     22 minutes of routing on
-trial-2  buffers    11's last miss                                                        8 threads
-release- release    ``make release`` on     +13.0     0         +0.3 ps   n/a       0     SIGNOFF PASS under the
-1        run        42ab19d, empty build                                                  release bars; route-10
-                                                                                          rebuilt exactly
-route-   detailed   twice the least width   n/a       n/a       n/a       0         390   "Rect Only" markers on
-12       route      on the tree above the                                                 the widened nets after 12
-                    leaves                                                                iterations; stopped
-route-   repair     the tree above the      +20.9     0         +2.3 ps   n/a       0     signoff-11: SIGNOFF PASS;
-13       stage      leaves on M6 and M7                                                   insertion 326.8 ps at SS,
-                                                                                          skew 52.6 ps
-signoff- sign-off   ``make signoff`` of     +20.9     0         +2.3 ps   n/a       0     SIGNOFF PASS, 30 checks;
-12       run        f32f793 on route-13's                                                 own checks pass
-                    build
-=======  =========  ======================  ========  ========  ========  ========  ====  ===========================
+place-      placement  target density 0.50     -21.6     -3.09     n/a       n/a       n/a   strip unchanged, 25 to 28
+trial-3                                                                                      signal pins per um2
+place-      placement  45% blockages over      -35.7     -17.0     n/a       n/a       n/a   strip unchanged
+trial-4                the channels' north
+                       ends
+route-6     detailed   route-5 restarted on    n/a       n/a       n/a       n/a       3     after 43 iterations, all
+            route      12 threads                                                            in one strip of the west
+                                                                                             temporal channel
+route-8     placement  blockages over the      -32.9     -12.9     n/a       n/a       n/a   worst window 13.5 pins
+                       temporal macros,                                                      per um2 (28.0 on route-5)
+                       two stages, density
+                       0.50
+route-8     clock      as route-3              -31.3     -0.10     -1.3 ps   n/a       n/a   4,925 hold buffers; SLVT
+            tree                                                                             1.4%
+route-8     global     as route-4, repair      met       0         met       0         n/a   skew 76.3 ps, insertion
+            route      rounds clean in one                                                   411.5 ps on global routes
+                       round
+route-8     detailed   0 markers after 71      met       0         -4.2 ps   n/a       0     3 h 10 min from the
+            route      minutes, 5 iterations                                                 netlist to the GDS
+route-8     repair     8 threshold swaps       met       0         met       n/a       0     signoff-7: hold -2.7 ps
+            stage                                                                            at FF on 2 scan-in paths
+hold-       global     tree hold margin 15 ps  met       0         met       0         n/a   9,205 tree hold buffers;
+trial-1     route                                                                            not taken
+ci-split    placement  two stages, CI on the   -28.2     -12.9     n/a       n/a       n/a   51,586 cells after
+                       legal global                                                          repair; 4 threads beside
+                       placement, target                                                     route-7
+                       density 0.50
+eco-        repair     port budgets on the     met       0         -3.0 ps   n/a       n/a   8 threshold swaps; 2
+trial-1     stage      extracted routes, on                                                  endpoints left
+                       route-8's reroute
+tree-       clock      own-buffer sinks in     n/a       n/a       n/a       n/a       n/a   insertion 380.2 ps, skew
+trial-1     tree       the last twentieth                                                    56.2 ps at SS on placement
+                       raised, on route-8's                                                  estimates; 3,133 hold
+                       placement                                                             buffers
+route-9     clock      last quarter raised;    -11.6     n/a       -2.8 ps   n/a       n/a   1,941 hold buffers; SLVT
+            tree       budgets on estimated                                                  1.5%; insertion 387.8 ps
+                       routes                                                                on placement estimates
+route-9     global     as route-8              met       0         met       0         n/a   repair rounds clean in one
+            route                                                                            round
+route-9     detailed   0 markers after 5       n/a       n/a       -6.1 ps   n/a       0     3 h 15 min from the
+            route      iterations                                                            sources to the GDS
+route-9     repair     5 threshold swaps,      met       0         met       n/a       0     signoff-8: hold met in
+            stage      fast-only budgets                                                     both modes; insertion
+                       checked                                                               353.2 ps at SS
+root-       clock      BUFx12f at the          n/a       n/a       n/a       n/a       n/a   insertion 364.4 ps against
+trial-1     tree       ``clk`` pin                                                           387.8 on placement
+                                                                                             estimates
+route-10    repair     route-9 again, new      +13.0     0         +0.3 ps   n/a       0     signoff-9: SIGNOFF PASS;
+            stage      machine                                                               insertion 353.2 ps at SS,
+                                                                                             1 h 25 min to the GDS
+route-11    repair     root-trial-1 through    met       0         -0.6 ps   n/a       0     insertion 358.5 ps at SS,
+            stage      the whole flow                                                        skew 78.4 ps; taken out
+eco-        hold       one BUFx2 on route-     met       0         met       n/a       0     22 minutes of routing on
+trial-2     buffers    11's last miss                                                        8 threads
+release-1   release    ``make release`` on     +13.0     0         +0.3 ps   n/a       0     SIGNOFF PASS under the
+            run        42ab19d, empty build                                                  release bars; route-10
+                                                                                             rebuilt exactly
+route-12    detailed   twice the least width   n/a       n/a       n/a       0         390   "Rect Only" markers on
+            route      on the tree above the                                                 the widened nets after 12
+                       leaves                                                                iterations; stopped
+route-13    repair     the tree above the      +20.9     0         +2.3 ps   n/a       0     signoff-11: SIGNOFF PASS;
+            stage      leaves on M6 and M7                                                   insertion 326.8 ps at SS,
+                                                                                             skew 52.6 ps
+signoff-12  sign-off   ``make signoff`` of     +20.9     0         +2.3 ps   n/a       0     SIGNOFF PASS, 30 checks;
+            run        f32f793 on route-13's                                                 own checks pass
+                       build
+release-2   release    ``make release`` on     +20.9     0         +2.3 ps   n/a       0     SIGNOFF PASS under the
+            run        e84a845, empty build                                                  release bars; route-13
+                                                                                             built again, views equal
+drc-4       sign-off   ``--only drc --seed     n/a       n/a       n/a       n/a       n/a   0 judged markers in 125
+            DRC        4`` on release-2                                                      other windows
+drc-5       sign-off   ``--only drc --seed     n/a       n/a       n/a       n/a       n/a   0 judged markers in 125
+            DRC        5`` on release-2                                                      other windows
+==========  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
 with ``scan_en`` low; the repair stage's rows use the parasitics that it extracts, which gave sign-off's worst slacks
@@ -148,7 +155,7 @@ Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``, ``
 gr-trial-2, place-trial-1 to -4), ``route8.rst`` (strip trials, ci-split, route-8, tree trials, hold-trial-1,
 signoff-7 and own-checks-3), ``route9.rst`` (eco-trial-1, tree-trial-1, route-9, signoff-8), ``route10.rst``
 (root-trial-1, route-10, signoff-9, route-11, eco-trial-2 and release-1), ``route12.rst`` (route-12, route-13,
-signoff-10, signoff-11 and signoff-12). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+signoff-10, signoff-11 and signoff-12) and ``release2.rst`` (release-2, drc-4 and drc-5). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
 placement trials on its scan database, beside route-6.
 
 Continuous integration

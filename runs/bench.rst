@@ -253,7 +253,7 @@ used and measures level 3 in place of 0. A guard fails the run unless the model 
 edge.
 
 ==========================================  =============================  ==============================
-figure                                      before (bench-5)             after
+figure                                      before (bench-5)               after
 ==========================================  =============================  ==============================
 mutants caught (all), seed 4                26 of 30                       27 of 30           
 mutants caught (control), seed 4            15 of 20                       19 of 20           
