@@ -103,10 +103,10 @@ for task in $tasks; do
     fi
 
     # miter, flattened, gates turned into enables
-    sources="rtl/clock_gate.sv $sources $here/cells.sv $here/$task.sv"
+    sources="rtl/clock_gate.sv $sources tests/proofs/common/cells.sv $here/$task.sv"
     yosys -q -l "$work/$task.log" -p "read_slang $sources --top ${task}_gate_miter; hierarchy -top ${task}_gate_miter;
         proc; flatten; memory; opt_clean; write_rtlil $work/$task.flat.il"
-    python3 tests/proofs/mutant106/ungate.py "$work/$task.flat.il" "$work/$task.il"
+    python3 tests/proofs/common/ungate.py "$work/$task.flat.il" "$work/$task.il"
     if [ -n "$kept" ]; then
         yosys -q -p "read_rtlil $work/$task.il; dffunmap; write_rtlil $work/$task.unmapped.il"
         python3 "$here/share.py" "$work/$task.unmapped.il" "$work/$task.il" $kept

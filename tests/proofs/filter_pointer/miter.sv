@@ -1,15 +1,5 @@
 // proof that seed 5 mutant 15 changes no output of the issued filter, run by sh tests/proofs/filter_pointer/run.sh
 
-// ungate.py turns every flop behind this cell into an enabled flop on CLK
-module ICGx1_ASAP7_75t_R (
-    input  logic CLK,
-    input  logic ENA,
-    input  logic SE,
-    output logic GCLK
-);
-    assign GCLK = CLK & (ENA | SE);
-endmodule
-
 // The mutant resets its write pointer to 4, so it fills the same FIFO turned by four entries. The proof holds every
 // input of the two filters equal and free, with reset in the first cycle, and shows that the outputs stay equal and
 // that each entry of the original equals the mutant's entry four places on, its address only while valid.

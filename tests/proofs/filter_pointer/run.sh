@@ -21,9 +21,9 @@ if [ "${1:-}" = bad ]; then
 fi
 
 yosys -q -l "$work/miter.log" -p "read_slang rtl/clock_gate.sv rtl/issued_filter.sv $work/issued_filter_mutant.sv \
-    $here/miter.sv --top filter_pointer_miter; hierarchy -top filter_pointer_miter; proc; flatten; opt_clean;
+    tests/proofs/common/cells.sv $here/miter.sv --top filter_pointer_miter; hierarchy -top filter_pointer_miter; proc; flatten; opt_clean;
     write_rtlil $work/miter.flat.il"
-python3 tests/proofs/mutant106/ungate.py "$work/miter.flat.il" "$work/miter.il"
+python3 tests/proofs/common/ungate.py "$work/miter.flat.il" "$work/miter.il"
 
 cd "$work"
 status=0

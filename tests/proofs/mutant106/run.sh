@@ -31,7 +31,7 @@ fi
 # tops, flattened, gates turned into enables
 sources="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_256x32.sv rtl/sram_2048x39.sv rtl/history_ring.sv
          rtl/temporal_engine.sv $work/history_ring_mutant.sv $work/temporal_engine_mutant.sv rtl/issued_filter.sv
-         $arbiter $here/miter.sv $here/arbiter.sv"
+         $arbiter tests/proofs/common/cells.sv $here/miter.sv $here/arbiter.sv"
 for top in miter lemma gap arbiter; do
     module=mutant106_$top
     parameters=
@@ -41,7 +41,7 @@ for top in miter lemma gap arbiter; do
     fi
     yosys -q -l "$work/$top.log" -p "read_slang $(echo $sources) --top $module $parameters; hierarchy -top $module;
         proc; flatten; opt_clean; write_rtlil $work/$top.flat.il"
-    python3 "$here/ungate.py" "$work/$top.flat.il" "$work/$top.il"
+    python3 tests/proofs/common/ungate.py "$work/$top.flat.il" "$work/$top.il"
 done
 
 cd "$here"

@@ -32,10 +32,10 @@ fi
 
 engines="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/sram_256x64.sv rtl/sram_256x32.sv
          rtl/sram_2048x39.sv rtl/history_ring.sv rtl/stride_engine.sv rtl/stream_engine.sv rtl/spatial_engine.sv
-         rtl/temporal_engine.sv $work/engines.sv"
+         rtl/temporal_engine.sv tests/proofs/common/cells.sv $work/engines.sv"
 usefulness="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_64x256.sv rtl/shadow_row_update.sv
-            rtl/usefulness_tracker.sv $here/engines.sv $work/usefulness.sv"
-arbiter="rtl/clock_gate.sv rtl/issued_filter.sv $arbiter $here/engines.sv $here/arbiter.sv"
+            rtl/usefulness_tracker.sv tests/proofs/common/cells.sv $work/usefulness.sv"
+arbiter="rtl/clock_gate.sv rtl/issued_filter.sv $arbiter tests/proofs/common/cells.sv $here/arbiter.sv"
 access="rtl/access_input.sv $work/access_input_mutant.sv $here/access.sv"
 tasks="access stride stream spatial temporal usefulness arbiter"
 engine=0
@@ -48,7 +48,7 @@ for task in $tasks; do
     esac
     yosys -q -l "$work/$task.log" -p "read_slang $(echo $sources) --top $top $parameters; hierarchy -top $top;
         proc; memory; flatten; opt_clean; write_rtlil $work/$task.flat.il"
-    python3 tests/proofs/mutant106/ungate.py "$work/$task.flat.il" "$work/$task.il" > /dev/null
+    python3 tests/proofs/common/ungate.py "$work/$task.flat.il" "$work/$task.il" > /dev/null
 done
 
 # four processes at most

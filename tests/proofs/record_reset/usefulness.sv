@@ -1,17 +1,5 @@
 // proof that seed 3 mutant 14 changes no output, run by sh tests/proofs/record_reset/run.sh
 
-module fakeram7_64x256 (
-    output logic [255:0] rd_out,
-    input  logic [5:0]   addr_in,
-    input  logic         we_in,
-    input  logic [255:0] wd_in,
-    input  logic         clk,
-    input  logic         ce_in
-);
-    (* keep *) logic [255:0] next_data;
-    always_ff @(posedge clk) rd_out <= next_data;
-endmodule
-
 // The mutant copy of the usefulness tracker sees record_addr with bit 3 inverted in each cycle after a reset
 // cycle, where access_input gives record_valid and record_demand low. Every other input is shared and free, and
 // a macro read returns one free value to both copies. The proof shows that every register of the two copies,

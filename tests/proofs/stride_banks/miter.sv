@@ -1,31 +1,8 @@
 // proof that seed 2 mutants 20 and 105 change no candidate of the stride engine, run by
 // sh tests/proofs/stride_banks/run.sh
 
-// ungate.py turns every flop behind this cell into an enabled flop on CLK
-module ICGx1_ASAP7_75t_R (
-    input  logic CLK,
-    input  logic ENA,
-    input  logic SE,
-    output logic GCLK
-);
-    assign GCLK = CLK & (ENA | SE);
-endmodule
-
-// cut macro, the miter drives next_data
-module fakeram7_128x64 (
-    output logic [63:0] rd_out,
-    input  logic [6:0]  addr_in,
-    input  logic        we_in,
-    input  logic [63:0] wd_in,
-    input  logic        clk,
-    input  logic        ce_in
-);
-    (* keep *) logic [63:0] next_data;
-    always_ff @(posedge clk) rd_out <= next_data;
-endmodule
-
 // Both copies are the stride engine as written. The mutation sits on a macro pin, so it is applied here, where
-// the macros are modelled: mutant 20 writes bank 0 at every access, and mutant 105 accesses bank 3 in every cycle.
+// the cut macros are driven: mutant 20 writes bank 0 at every access, and mutant 105 accesses bank 3 in every cycle.
 // A read that only one copy makes, or that the copies make at different rows, returns free data in each.
 module stride_banks_miter #(
     parameter int MUTANT = 20

@@ -18,11 +18,11 @@ if [ "${1:-}" = bad ]; then
     grep -q "(MUTANT == 105 && b == 3) | mutant.bank" "$work/miter.sv"
 fi
 
-sources="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/stride_engine.sv $work/miter.sv"
+sources="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/stride_engine.sv tests/proofs/common/cells.sv $work/miter.sv"
 for mutant in 20 105; do
     yosys -q -l "$work/mutant$mutant.log" -p "read_slang $(echo $sources) --top stride_banks_miter -G MUTANT=$mutant;
         hierarchy -top stride_banks_miter; proc; flatten; opt_clean; write_rtlil $work/mutant$mutant.flat.il"
-    python3 tests/proofs/mutant106/ungate.py "$work/mutant$mutant.flat.il" "$work/mutant$mutant.il"
+    python3 tests/proofs/common/ungate.py "$work/mutant$mutant.flat.il" "$work/mutant$mutant.il"
 done
 
 # one process each

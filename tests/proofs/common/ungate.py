@@ -1,4 +1,5 @@
-# proof of mutant 106's equivalence, run by sh tests/proofs/mutant106/run.sh
+# read by every run.sh under tests/proofs
+# usage: ungate.py SOURCE TARGET, on a flattened design whose gates are the ICGx1_ASAP7_75t_R model
 import re
 import sys
 
