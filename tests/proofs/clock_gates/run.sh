@@ -75,6 +75,8 @@ status=0
 for task in $tasks; do
     # registers that may differ between the copies, where a list is given every other pair is merged
     kept=
+    miter=$here/$task.sv
+    top=${task}_gate_miter
     case $task in
         stride) engine=stride_engine gate=clock_gate_test_inverted parts="rtl/table_controller.sv rtl/sram_128x64.sv" ;;
         stream) engine=stream_engine gate=clock_gate_test_inverted parts= ;;
@@ -84,7 +86,9 @@ for task in $tasks; do
             parts="rtl/table_controller.sv rtl/sram_64x256.sv"
             kept="stage_demand stage_tag stage_engine ahead_row pending_row pending_data parked_row parked_data
                   forward_ahead_q forward_held_q forward_data_q rd_out" ;;
-        arbiter) engine= parts="rtl/issued_filter.sv"
+        # That the arbiter is the only reader of the slots, and that its other inputs are equal in both blocks,
+        # is read from the RTL and not proved.
+        arbiter) engine= parts="rtl/issued_filter.sv" miter=tests/proofs/common/arbiter.sv top=arbiter_product
             kept="candidate_addr candidate_confidence" ;;
         *) echo "FAIL unknown task $task"; exit 1 ;;
     esac
@@ -103,8 +107,8 @@ for task in $tasks; do
     fi
 
     # miter, flattened, gates turned into enables
-    sources="rtl/clock_gate.sv $sources tests/proofs/common/cells.sv $here/$task.sv"
-    yosys -q -l "$work/$task.log" -p "read_slang $sources --top ${task}_gate_miter; hierarchy -top ${task}_gate_miter;
+    sources="rtl/clock_gate.sv $sources tests/proofs/common/cells.sv $miter"
+    yosys -q -l "$work/$task.log" -p "read_slang $sources --top $top; hierarchy -top $top;
         proc; flatten; memory; opt_clean; write_rtlil $work/$task.flat.il"
     python3 tests/proofs/common/ungate.py "$work/$task.flat.il" "$work/$task.il"
     if [ -n "$kept" ]; then

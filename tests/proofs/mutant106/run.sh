@@ -31,13 +31,23 @@ fi
 # tops, flattened, gates turned into enables
 sources="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_256x32.sv rtl/sram_2048x39.sv rtl/history_ring.sv
          rtl/temporal_engine.sv $work/history_ring_mutant.sv $work/temporal_engine_mutant.sv rtl/issued_filter.sv
-         $arbiter tests/proofs/common/cells.sv $here/miter.sv $here/arbiter.sv"
+         $arbiter tests/proofs/common/cells.sv $here/miter.sv tests/proofs/common/arbiter.sv"
 for top in miter lemma gap arbiter; do
     module=mutant106_$top
     parameters=
     if [ $top = gap ]; then
         module=mutant106_lemma
         parameters="-G GAP=1"
+    fi
+
+    # The arbiter is the only reader of slot_addr in prefetch_coordinator, so two arbiters stand for the original
+    # and the mutant block. The miter gives equal temporal valid, conflict and sweep_done, and an equal temporal
+    # address while valid. The temporal confidence is a constant, and every other input comes from blocks the
+    # mutation does not reach or, through the usefulness tracker and the throttle, from the arbiter's registered
+    # outputs. Only the address of a temporal slot (6 and 7) is therefore free, and only while the slot is invalid.
+    if [ $top = arbiter ]; then
+        module=arbiter_product
+        parameters="-G FIRST_FREE=6 -G FREE_CONFIDENCE=0"
     fi
     yosys -q -l "$work/$top.log" -p "read_slang $(echo $sources) --top $module $parameters; hierarchy -top $module;
         proc; flatten; opt_clean; write_rtlil $work/$top.flat.il"

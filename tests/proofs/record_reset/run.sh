@@ -35,14 +35,17 @@ engines="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/sram_2
          rtl/temporal_engine.sv tests/proofs/common/cells.sv $work/engines.sv"
 usefulness="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_64x256.sv rtl/shadow_row_update.sv
             rtl/usefulness_tracker.sv tests/proofs/common/cells.sv $work/usefulness.sv"
-arbiter="rtl/clock_gate.sv rtl/issued_filter.sv $arbiter tests/proofs/common/cells.sv $here/arbiter.sv"
+# The arbiter's other inputs come from the usefulness tracker, proved equal in its own task, and from the throttle
+# and the configuration, which read neither record_addr nor the candidates. The tracker and the arbiter drive each
+# other from registers only, so every slot's address and confidence is free while the slot is invalid.
+arbiter="rtl/clock_gate.sv rtl/issued_filter.sv $arbiter tests/proofs/common/cells.sv tests/proofs/common/arbiter.sv"
 access="rtl/access_input.sv $work/access_input_mutant.sv $here/access.sv"
 tasks="access stride stream spatial temporal usefulness arbiter"
 engine=0
 for task in $tasks; do
     case $task in
         usefulness) sources=$usefulness top=record_reset_usefulness parameters= ;;
-        arbiter) sources=$arbiter top=record_reset_arbiter parameters= ;;
+        arbiter) sources=$arbiter top=arbiter_product parameters= ;;
         access) sources=$access top=record_reset_access parameters= ;;
         *) sources=$engines top=record_reset_engine parameters="-G ENGINE=$engine"; engine=$((engine + 1)) ;;
     esac

@@ -1,19 +1,22 @@
-// run by sh tests/proofs/clock_gates/run.sh
-
-// Two arbiters at the block's filter depth share every input, except that each takes a free address and
-// confidence for a slot whose valid is low, and start from one state with reset held in the first cycle. Every
-// output and register of the two stays equal, apart from a stage-6 address or confidence whose valid is low, so the
-// engines' addresses and confidences matter only while valid. That the arbiter is the only reader of the slots, and
-// that its other inputs are equal in both blocks, is read from the RTL and not proved.
-module arbiter_gate_miter (
+// Two arbiters at the block's filter depth share every input, except that each takes its own free address for a
+// slot from FIRST_FREE up whose valid is low, and with FREE_CONFIDENCE its own free confidence too. Both start from
+// one state with reset held in the first cycle. The ports and every register of the two stay equal, apart from the
+// stage-6 copy of a free slot, which loads on every edge and is compared only while its valid is high. Why the
+// other inputs are equal in both blocks is given by each proof that reads this product.
+module arbiter_product #(
+    parameter int FIRST_FREE = 0,
+    parameter bit FREE_CONFIDENCE = 1'b1
+) (
     input  logic             clk,
     input  logic             reset,
     input  logic             scan_en,
     input  logic [7:0]       slot_valid,
     input  logic [7:0][33:0] slot_addr,
     input  logic [7:0][1:0]  slot_confidence,
-    input  logic [7:0][35:0] slot_free_original,
-    input  logic [7:0][35:0] slot_free_mutant,
+    input  logic [7:0][33:0] addr_free_original,
+    input  logic [7:0][33:0] addr_free_mutant,
+    input  logic [7:0][1:0]  confidence_free_original,
+    input  logic [7:0][1:0]  confidence_free_mutant,
     input  logic [3:0]       engine_enable,
     input  logic [3:0]       engine_mask,
     input  logic [3:0][1:0]  accuracy_level,
@@ -27,17 +30,16 @@ module arbiter_gate_miter (
     // slots, free while invalid
     logic [7:0][33:0] addr_original, addr_mutant;
     logic [7:0][1:0]  confidence_original, confidence_mutant;
+    logic [7:0]       addr_free, confidence_free;
 
     always_comb begin
         for (int slot = 0; slot < 8; slot++) begin
-            addr_original[slot] = slot_addr[slot];
-            addr_mutant[slot] = slot_addr[slot];
-            confidence_original[slot] = slot_confidence[slot];
-            confidence_mutant[slot] = slot_confidence[slot];
-            if (!slot_valid[slot]) begin
-                {addr_original[slot], confidence_original[slot]} = slot_free_original[slot];
-                {addr_mutant[slot], confidence_mutant[slot]} = slot_free_mutant[slot];
-            end
+            addr_free[slot] = slot >= FIRST_FREE && !slot_valid[slot];
+            confidence_free[slot] = FREE_CONFIDENCE && addr_free[slot];
+            addr_original[slot] = addr_free[slot] ? addr_free_original[slot] : slot_addr[slot];
+            addr_mutant[slot] = addr_free[slot] ? addr_free_mutant[slot] : slot_addr[slot];
+            confidence_original[slot] = confidence_free[slot] ? confidence_free_original[slot] : slot_confidence[slot];
+            confidence_mutant[slot] = confidence_free[slot] ? confidence_free_mutant[slot] : slot_confidence[slot];
         end
     end
 
@@ -97,6 +99,7 @@ module arbiter_gate_miter (
         .issue_engine   (issue_engine_mutant)
     );
 
+    // one shared state after reset
     logic started = 1'b0;
 
     always_ff @(posedge clk) started <= 1'b1;
@@ -118,8 +121,10 @@ module arbiter_gate_miter (
         // stage 6
         assert (original.candidate_valid == mutant.candidate_valid);
         for (int slot = 0; slot < 8; slot++) begin
-            if (original.candidate_valid[slot]) begin
+            if (slot < FIRST_FREE || original.candidate_valid[slot]) begin
                 assert (original.candidate_addr[slot] == mutant.candidate_addr[slot]);
+            end
+            if (!FREE_CONFIDENCE || slot < FIRST_FREE || original.candidate_valid[slot]) begin
                 assert (original.candidate_confidence[slot] == mutant.candidate_confidence[slot]);
             end
         end
