@@ -3,10 +3,8 @@
 # wrong designs, which must fail); further arguments pick tasks
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../../.." && pwd)
-work=$root/build/proof_clock_gates
-mkdir -p "$work"
-cd "$root"
+. "$here/../common/proof.sh"
+start proof_clock_gates
 
 bad=0
 if [ "${1:-}" = bad ]; then
@@ -32,7 +30,7 @@ wrong() {
         stream_engine) sed "s/gate_enable || candidate_stage\[i\]\.valid != 2'b00;/gate_enable || (i < STAGES - 1 \&\& candidate_stage[i].valid != 2'b00);/" ;;
         spatial_engine) sed '/| (|transport\[1\]\.lines\.valid)$/d' ;;
         usefulness_tracker) sed "s/issue_sample || queue_count != 3'd0 || /issue_sample || /" ;;
-        candidate_arbiter) sed "s/duplicate\[high\] = duplicate\[high\] | candidate_live\[low\];/duplicate[high] = duplicate[high] | slot_enabled[low];/" ;;
+        candidate_arbiter) sed "$wrong_duplicate" ;;
     esac
 }
 
@@ -51,23 +49,16 @@ copy() {
 # one task's proof, or with "bad" its bounded run from the start state, so that the failure is reachable
 check() {
     if [ $bad = 1 ]; then
-        log=$work/${1}_trace.out
-        (cd "$work" && sby -f -d "$work/${1}_trace" "$here/clock_gates.sby" ${1}_trace > "$log" 2>&1) || true
-        grep "DONE" "$log" | tail -1
-        if grep -q "DONE (FAIL" "$log" && grep -q "summary: *failed assertion" "$log"; then
-            grep "summary: *failed assertion" "$log" | head -2
+        run_tasks "$here/clock_gates.sby" ${1}_trace
+        if traced "$work/${1}_trace.out"; then
+            grep "summary: *failed assertion" "$work/${1}_trace.out" | head -2
         else
             echo "FAIL no trace from the start state shows the wrong $1 design"
             return 1
         fi
     else
-        log=$work/$1.out
-        (cd "$work" && sby -f -d "$work/$1" "$here/clock_gates.sby" $1 > "$log" 2>&1) || true
-        grep "DONE" "$log" | tail -1
-        if ! grep -q "DONE (PASS" "$log"; then
-            echo "FAIL task $1 is not proved"
-            return 1
-        fi
+        run_tasks "$here/clock_gates.sby" $1
+        check_tasks good $1
     fi
 }
 

@@ -1,10 +1,8 @@
 # proof of mutant 106's equivalence, run by sh tests/proofs/mutant106/run.sh (and with "bad", its checks on wrong designs)
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../../.." && pwd)
-work=$root/build/proof106
-mkdir -p "$work"
-cd "$root"
+. "$here/../common/proof.sh"
+start proof106
 
 # mutant copies
 sed -e 's/^module history_ring (/module history_ring_mutant (/' \
@@ -23,9 +21,7 @@ if [ "${1:-}" = bad ]; then
     sed -i "s/slot_line\[i\] <= append_line;/slot_line[i] <= append_line ^ 34'd1;/" "$work/history_ring_mutant.sv"
     grep -q "append_line ^ 34'd1;" "$work/history_ring_mutant.sv"
     arbiter=$work/candidate_arbiter.sv
-    sed "s/duplicate\[high\] = duplicate\[high\] | candidate_live\[low\];/duplicate[high] = duplicate[high] | slot_enabled[low];/" \
-        rtl/candidate_arbiter.sv > "$arbiter"
-    grep -q "duplicate\[high\] | slot_enabled\[low\];" "$arbiter"
+    wrong_arbiter "$arbiter"
 fi
 
 # tops, flattened, gates turned into enables
@@ -62,19 +58,15 @@ if [ "${1:-}" = bad ]; then
         echo "FAIL the miter passed a mutant that stores a wrong line"
         exit 1
     fi
-    if sby -f -d "$work/trace" "$here/mutant106.sby" trace > "$work/trace_bad.log" 2>&1 ||
-        ! grep -q "DONE (FAIL" "$work/trace_bad.log"; then
+    sby -f -d "$work/trace" "$here/mutant106.sby" trace > "$work/trace_bad.log" 2>&1 || true
+    if ! traced "$work/trace_bad.log"; then
         echo "FAIL no trace from the start state shows the wrong mutant"
         exit 1
     fi
     grep "failed assertion" "$work/trace_bad.log"
 
-    # only a trace from the start state counts, an induction failure could be unreachable
-    if sby -f -d "$work/arbiter" "$here/mutant106.sby" arbiter > "$work/arbiter_bad.log" 2>&1; then
-        echo "FAIL the arbiter product passed an arbiter that reads an invalid slot's address"
-        exit 1
-    fi
-    if ! grep -q "returned FAIL for basecase" "$work/arbiter_bad.log"; then
+    sby -f -d "$work/arbiter" "$here/mutant106.sby" arbiter > "$work/arbiter_bad.log" 2>&1 || true
+    if ! failed_from_start "$work/arbiter_bad.log"; then
         echo "FAIL the arbiter product found no trace of the leaking arbiter"
         exit 1
     fi

@@ -2,10 +2,8 @@
 # checks on wrong mutants)
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../../.." && pwd)
-work=$root/build/proof_record_reset
-mkdir -p "$work"
-cd "$root"
+. "$here/../common/proof.sh"
+start proof_record_reset
 
 # mutant 14: bit 3 of record_addr's reset value inverted
 sed -e 's/^module access_input (/module access_input_mutant (/' \
@@ -25,9 +23,7 @@ if [ "${1:-}" = bad ]; then
     grep -q "record_addr ^ 34'd8;" "$work/engines.sv"
     grep -q "record_addr ^ 34'd8;" "$work/usefulness.sv"
     arbiter=$work/candidate_arbiter.sv
-    sed "s/duplicate\[high\] = duplicate\[high\] | candidate_live\[low\];/duplicate[high] = duplicate[high] | slot_enabled[low];/" \
-        rtl/candidate_arbiter.sv > "$arbiter"
-    grep -q "duplicate\[high\] | slot_enabled\[low\];" "$arbiter"
+    wrong_arbiter "$arbiter"
 fi
 
 engines="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/sram_256x64.sv rtl/sram_256x32.sv
@@ -55,32 +51,6 @@ for task in $tasks; do
 done
 
 # four processes at most
-cd "$work"
-run() {
-    sby -f -d "$work/$1" "$here/record_reset.sby" $1 > "$work/$1.out" 2>&1
-}
-status=0
-for wave in "stride spatial temporal access" "stream usefulness arbiter"; do
-    jobs=
-    for task in $wave; do
-        run $task &
-        jobs="$jobs $!"
-    done
-    for job in $jobs; do
-        wait $job || true
-    done
-done
-for task in $tasks; do
-    grep "DONE" "$work/$task.out" | tail -1
-    if [ "${1:-}" = bad ]; then
-        # only a trace from the start state counts, an sby error or time-out must not pass
-        if ! grep -q "DONE (FAIL" "$work/$task.out" || ! grep -q "returned FAIL for basecase" "$work/$task.out"; then
-            echo "FAIL no trace from the start state shows the wrong mutant in task $task"
-            status=1
-        fi
-        grep "failed assertion" "$work/$task.out" | head -1
-    elif ! grep -q "DONE (PASS" "$work/$task.out"; then
-        status=1
-    fi
-done
-exit $status
+run_tasks "$here/record_reset.sby" stride spatial temporal access
+run_tasks "$here/record_reset.sby" stream usefulness arbiter
+check_tasks "${1:-}" $tasks

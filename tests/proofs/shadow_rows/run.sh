@@ -2,10 +2,8 @@
 # its checks on a wrong mutant and a wrong relation)
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../../.." && pwd)
-work=$root/build/proof_shadow_rows
-mkdir -p "$work"
-cd "$root"
+. "$here/../common/proof.sh"
+start proof_shadow_rows
 
 # mutant 2: the demand term of the engine field stuck at 0, so a demand line keeps the queue head's engine
 sed -e 's/^module shadow_row_update (/module shadow_row_update_mutant (/' \
@@ -35,27 +33,5 @@ for task in engine spare; do
         write_rtlil $work/$task.il"
 done
 
-# one process each
-cd "$work"
-for task in engine spare; do
-    sby -f -d "$work/$task" "$here/shadow_rows.sby" $task > "$work/$task.out" 2>&1 &
-    eval "job_$task=\$!"
-done
-status=0
-for task in engine spare; do
-    result=pass
-    eval "wait \$job_$task" || result=fail
-    grep "DONE" "$work/$task.out" | tail -1
-    if [ "${1:-}" = bad ]; then
-        # only a counterexample counts, an sby error or time-out must not pass
-        if [ $result = pass ] || ! grep -q "DONE (FAIL" "$work/$task.out" ||
-            ! grep -q "returned FAIL for basecase" "$work/$task.out"; then
-            echo "FAIL no counterexample shows the wrong check of task $task"
-            status=1
-        fi
-        grep "failed assertion" "$work/$task.out" | head -1
-    elif [ $result = fail ] || ! grep -q "DONE (PASS" "$work/$task.out"; then
-        status=1
-    fi
-done
-exit $status
+run_tasks "$here/shadow_rows.sby" engine spare
+check_tasks "${1:-}" engine spare

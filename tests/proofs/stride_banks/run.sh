@@ -2,10 +2,8 @@
 # sh tests/proofs/stride_banks/run.sh (and with "bad", its checks on wrong mutants)
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../../.." && pwd)
-work=$root/build/proof_stride_banks
-mkdir -p "$work"
-cd "$root"
+. "$here/../common/proof.sh"
+start proof_stride_banks
 
 # With "bad", mutant 20's bank also writes while idle, and mutant 105's bank reads with a write enable, so
 # each changes a row that no access owns. Both must fail.
@@ -18,36 +16,13 @@ if [ "${1:-}" = bad ]; then
     grep -q "(MUTANT == 105 && b == 3) | mutant.bank" "$work/miter.sv"
 fi
 
-sources="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/stride_engine.sv tests/proofs/common/cells.sv $work/miter.sv"
+sources="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/stride_engine.sv tests/proofs/common/cells.sv
+         $work/miter.sv"
 for mutant in 20 105; do
     yosys -q -l "$work/mutant$mutant.log" -p "read_slang $(echo $sources) --top stride_banks_miter -G MUTANT=$mutant;
         hierarchy -top stride_banks_miter; proc; flatten; opt_clean; write_rtlil $work/mutant$mutant.flat.il"
     python3 tests/proofs/common/ungate.py "$work/mutant$mutant.flat.il" "$work/mutant$mutant.il"
 done
 
-# one process each
-cd "$work"
-sby -f -d "$work/mutant20" "$here/stride_banks.sby" mutant20 > "$work/mutant20.out" 2>&1 &
-job20=$!
-sby -f -d "$work/mutant105" "$here/stride_banks.sby" mutant105 > "$work/mutant105.out" 2>&1 &
-job105=$!
-status=0
-for mutant in 20 105; do
-    result=pass
-    if [ $mutant = 20 ]; then
-        wait $job20 || result=fail
-    else
-        wait $job105 || result=fail
-    fi
-    grep "DONE" "$work/mutant$mutant.out" | tail -1
-    if [ "${1:-}" = bad ]; then
-        if [ $result = pass ] || ! grep -q "returned FAIL for basecase" "$work/mutant$mutant.out"; then
-            echo "FAIL no trace from the start state shows the wrong mutant $mutant"
-            status=1
-        fi
-        grep "failed assertion" "$work/mutant$mutant.out" | head -2
-    elif [ $result = fail ]; then
-        status=1
-    fi
-done
-exit $status
+run_tasks "$here/stride_banks.sby" mutant20 mutant105
+check_tasks "${1:-}" mutant20 mutant105
