@@ -99,7 +99,7 @@ for task in $tasks; do
 
     # miter, flattened, gates turned into enables
     sources="rtl/clock_gate.sv $sources tests/proofs/common/cells.sv $miter"
-    yosys -q -l "$work/$task.log" -p "read_slang $sources --top $top; hierarchy -top $top;
+    yosys -q -l "$work/$task.log" -p "read_slang -I tests/proofs/common $sources --top $top; hierarchy -top $top;
         proc; flatten; memory; opt_clean; write_rtlil $work/$task.flat.il"
     python3 tests/proofs/common/ungate.py "$work/$task.flat.il" "$work/$task.il"
     if [ -n "$kept" ]; then

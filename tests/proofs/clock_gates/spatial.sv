@@ -1,5 +1,7 @@
 // run by sh tests/proofs/clock_gates/run.sh
 
+`include "pipeline.svh"
+
 // The spatial engine and a copy whose clock gate stays open (seed 4 mutant 14, the enable stuck at 1 at the gate's
 // ENA pin) start from one state with the same inputs, scan_en included. Both keep equal valids, conflict, sweep
 // state, bank pipelines and bank writes in every cycle, and equal addresses, entries, footprints and candidates
@@ -73,28 +75,7 @@ module spatial_gate_miter (
                 assert (row_original[b] == row_mutant[b]);
                 assert (original.bank[b].sram_write_data == mutant.bank[b].sram_write_data);
             end
-            assert (original.bank[b].controller.ahead_valid == mutant.bank[b].controller.ahead_valid);
-            assert (original.bank[b].controller.pending_valid == mutant.bank[b].controller.pending_valid);
-            assert (original.bank[b].controller.parked_valid == mutant.bank[b].controller.parked_valid);
-            if (original.bank[b].controller.ahead_valid) begin
-                assert (original.bank[b].controller.ahead_row == mutant.bank[b].controller.ahead_row);
-                assert (original.lookup_valid);
-            end
-            if (original.bank[b].controller.pending_valid) begin
-                assert (original.bank[b].controller.pending_row == mutant.bank[b].controller.pending_row);
-                assert (original.bank[b].controller.pending_data == mutant.bank[b].controller.pending_data);
-            end
-            if (original.bank[b].controller.parked_valid) begin
-                assert (original.bank[b].controller.parked_row == mutant.bank[b].controller.parked_row);
-                assert (original.bank[b].controller.parked_data == mutant.bank[b].controller.parked_data);
-            end
-            if (original.lookup_valid) begin
-                assert (original.bank[b].controller.forward_ahead_q == mutant.bank[b].controller.forward_ahead_q);
-                assert (original.bank[b].controller.forward_held_q == mutant.bank[b].controller.forward_held_q);
-                if (original.bank[b].controller.forward_held_q) begin
-                    assert (original.bank[b].controller.forward_data_q == mutant.bank[b].controller.forward_data_q);
-                end
-            end
+            `PIPELINE_SAME(bank[b], original.lookup_valid);
         end
     end
 

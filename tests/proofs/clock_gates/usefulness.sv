@@ -1,5 +1,7 @@
 // run by sh tests/proofs/clock_gates/run.sh
 
+`include "pipeline.svh"
+
 // cut row update, the miter drives result
 module shadow_row_update (
     input  logic             demand,
@@ -119,27 +121,8 @@ module usefulness_gate_miter (
                 assert (row_original[b] == row_mutant[b]);
                 assert (original.bank[b].sram_write_data == mutant.bank[b].sram_write_data);
             end
-            assert (original.bank[b].controller.ahead_valid == mutant.bank[b].controller.ahead_valid);
-            assert (original.bank[b].controller.pending_valid == mutant.bank[b].controller.pending_valid);
-            assert (original.bank[b].controller.parked_valid == mutant.bank[b].controller.parked_valid);
-            if (original.bank[b].controller.ahead_valid) begin
-                assert (original.bank[b].controller.ahead_row == mutant.bank[b].controller.ahead_row);
-                assert (original.stage_valid[b]);
-            end
-            if (original.bank[b].controller.pending_valid) begin
-                assert (original.bank[b].controller.pending_row == mutant.bank[b].controller.pending_row);
-                assert (original.bank[b].controller.pending_data == mutant.bank[b].controller.pending_data);
-            end
-            if (original.bank[b].controller.parked_valid) begin
-                assert (original.bank[b].controller.parked_row == mutant.bank[b].controller.parked_row);
-                assert (original.bank[b].controller.parked_data == mutant.bank[b].controller.parked_data);
-            end
+            `PIPELINE_SAME(bank[b], original.stage_valid[b]);
             if (original.stage_valid[b]) begin
-                assert (original.bank[b].controller.forward_ahead_q == mutant.bank[b].controller.forward_ahead_q);
-                assert (original.bank[b].controller.forward_held_q == mutant.bank[b].controller.forward_held_q);
-                if (original.bank[b].controller.forward_held_q) begin
-                    assert (original.bank[b].controller.forward_data_q == mutant.bank[b].controller.forward_data_q);
-                end
                 assert (original.stage_demand[b] == mutant.stage_demand[b]);
                 assert (original.stage_tag[b] == mutant.stage_tag[b]);
                 assert (original.stage_engine == mutant.stage_engine);

@@ -1,5 +1,7 @@
 // proof of mutant 106's equivalence, run by sh tests/proofs/mutant106/run.sh
 
+`include "pipeline.svh"
+
 module mutant106_miter (
     input  logic             clk,
     input  logic             reset,
@@ -169,30 +171,9 @@ module mutant106_miter (
     // index controllers
     for (genvar b = 0; b < 4; b++) begin : controller_check
         always_comb begin
-            assert (original.bank[b].controller.ahead_valid == mutant.bank[b].controller.ahead_valid);
-            assert (original.bank[b].controller.pending_valid == mutant.bank[b].controller.pending_valid);
-            assert (original.bank[b].controller.parked_valid == mutant.bank[b].controller.parked_valid);
-            if (original.bank[b].controller.ahead_valid) begin
-                assert (original.bank[b].controller.ahead_row == mutant.bank[b].controller.ahead_row);
-                assert (original.lookup_valid);
-            end
-            if (original.bank[b].controller.pending_valid) begin
-                assert (original.bank[b].controller.pending_row == mutant.bank[b].controller.pending_row);
+            `PIPELINE_SAME(bank[b], original.lookup_valid);
+            if (original.lookup_valid && original.bank[b].controller.forward_ahead_q) begin
                 assert (original.bank[b].controller.pending_data == mutant.bank[b].controller.pending_data);
-            end
-            if (original.bank[b].controller.parked_valid) begin
-                assert (original.bank[b].controller.parked_row == mutant.bank[b].controller.parked_row);
-                assert (original.bank[b].controller.parked_data == mutant.bank[b].controller.parked_data);
-            end
-            if (original.lookup_valid) begin
-                assert (original.bank[b].controller.forward_ahead_q == mutant.bank[b].controller.forward_ahead_q);
-                assert (original.bank[b].controller.forward_held_q == mutant.bank[b].controller.forward_held_q);
-                if (original.bank[b].controller.forward_ahead_q) begin
-                    assert (original.bank[b].controller.pending_data == mutant.bank[b].controller.pending_data);
-                end
-                if (original.bank[b].controller.forward_held_q) begin
-                    assert (original.bank[b].controller.forward_data_q == mutant.bank[b].controller.forward_data_q);
-                end
             end
         end
     end

@@ -45,8 +45,8 @@ for top in miter lemma gap arbiter; do
         module=arbiter_product
         parameters="-G FIRST_FREE=6 -G FREE_CONFIDENCE=0"
     fi
-    yosys -q -l "$work/$top.log" -p "read_slang $(echo $sources) --top $module $parameters; hierarchy -top $module;
-        proc; flatten; opt_clean; write_rtlil $work/$top.flat.il"
+    yosys -q -l "$work/$top.log" -p "read_slang -I tests/proofs/common $(echo $sources) --top $module $parameters;
+        hierarchy -top $module; proc; flatten; opt_clean; write_rtlil $work/$top.flat.il"
     python3 tests/proofs/common/ungate.py "$work/$top.flat.il" "$work/$top.il"
 done
 

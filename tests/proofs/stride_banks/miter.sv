@@ -1,6 +1,8 @@
 // proof that seed 2 mutants 20 and 105 change no candidate of the stride engine, run by
 // sh tests/proofs/stride_banks/run.sh
 
+`include "pipeline.svh"
+
 // Both copies are the stride engine as written. The mutation sits on a macro pin, so it is applied here, where
 // the cut macros are driven: mutant 20 writes bank 0 at every access, and mutant 105 accesses bank 3 in every cycle.
 // A read that only one copy makes, or that the copies make at different rows, returns free data in each.
@@ -129,29 +131,12 @@ module stride_banks_miter #(
     end
 
     // controllers
+    // forwarding is compared only in the bank that holds the lookup
     for (genvar b = 0; b < 4; b++) begin : controller_check
         always_comb begin
-            assert (original.bank[b].controller.ahead_valid == mutant.bank[b].controller.ahead_valid);
-            assert (original.bank[b].controller.pending_valid == mutant.bank[b].controller.pending_valid);
-            assert (original.bank[b].controller.parked_valid == mutant.bank[b].controller.parked_valid);
             assert (original.bank[b].controller.ahead_valid
                     == (original.lookup_valid && original.lookup_bank == 2'(b)));
-            if (original.bank[b].controller.ahead_valid) begin
-                assert (original.bank[b].controller.ahead_row == mutant.bank[b].controller.ahead_row);
-                assert (original.bank[b].controller.forward_ahead_q == mutant.bank[b].controller.forward_ahead_q);
-                assert (original.bank[b].controller.forward_held_q == mutant.bank[b].controller.forward_held_q);
-                if (original.bank[b].controller.forward_held_q) begin
-                    assert (original.bank[b].controller.forward_data_q == mutant.bank[b].controller.forward_data_q);
-                end
-            end
-            if (original.bank[b].controller.pending_valid) begin
-                assert (original.bank[b].controller.pending_row == mutant.bank[b].controller.pending_row);
-                assert (original.bank[b].controller.pending_data == mutant.bank[b].controller.pending_data);
-            end
-            if (original.bank[b].controller.parked_valid) begin
-                assert (original.bank[b].controller.parked_row == mutant.bank[b].controller.parked_row);
-                assert (original.bank[b].controller.parked_data == mutant.bank[b].controller.parked_data);
-            end
+            `PIPELINE_SAME(bank[b], original.bank[b].controller.ahead_valid);
         end
     end
 

@@ -18,9 +18,10 @@ fi
 
 sources="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/stride_engine.sv tests/proofs/common/cells.sv
          $work/miter.sv"
+top=stride_banks_miter
 for mutant in 20 105; do
-    yosys -q -l "$work/mutant$mutant.log" -p "read_slang $(echo $sources) --top stride_banks_miter -G MUTANT=$mutant;
-        hierarchy -top stride_banks_miter; proc; flatten; opt_clean; write_rtlil $work/mutant$mutant.flat.il"
+    yosys -q -l "$work/mutant$mutant.log" -p "read_slang -I tests/proofs/common $(echo $sources) --top $top -G MUTANT=$mutant;
+        hierarchy -top $top; proc; flatten; opt_clean; write_rtlil $work/mutant$mutant.flat.il"
     python3 tests/proofs/common/ungate.py "$work/mutant$mutant.flat.il" "$work/mutant$mutant.il"
 done
 
