@@ -35,6 +35,24 @@ module macro_pair #(
 
 endmodule
 
+// a macro_pair on one macro of both copies
+`define MACRO_PAIR(instance, macro, address, data) \
+    macro_pair #( \
+        .ADDRESS(address), \
+        .DATA   (data) \
+    ) instance ( \
+        .open_original        (open_original), \
+        .chip_enable_original (original.macro.ce_in), \
+        .write_enable_original(original.macro.we_in), \
+        .address_original     (original.macro.addr_in), \
+        .data_original        (original.macro.wd_in), \
+        .open_mutant          (open_mutant), \
+        .chip_enable_mutant   (mutant.macro.ce_in), \
+        .write_enable_mutant  (mutant.macro.we_in), \
+        .address_mutant       (mutant.macro.addr_in), \
+        .data_mutant          (mutant.macro.wd_in) \
+    )
+
 `define SAME(name) assert (original.name == mutant.name)
 
 // every register of a table controller and its macro
@@ -161,21 +179,7 @@ module record_reset_engine #(
                 `SAME_BANK(bank[b]);
             end
 
-            macro_pair #(
-                .ADDRESS(7),
-                .DATA   (64)
-            ) pair (
-                .open_original        (open_original),
-                .chip_enable_original (original.bank[b].memory.macro.ce_in),
-                .write_enable_original(original.bank[b].memory.macro.we_in),
-                .address_original     (original.bank[b].memory.macro.addr_in),
-                .data_original        (original.bank[b].memory.macro.wd_in),
-                .open_mutant          (open_mutant),
-                .chip_enable_mutant   (mutant.bank[b].memory.macro.ce_in),
-                .write_enable_mutant  (mutant.bank[b].memory.macro.we_in),
-                .address_mutant       (mutant.bank[b].memory.macro.addr_in),
-                .data_mutant          (mutant.bank[b].memory.macro.wd_in)
-            );
+            `MACRO_PAIR(pair, bank[b].memory.macro, 7, 64);
         end
     end
     else if (ENGINE == 1) begin : stream
@@ -300,21 +304,7 @@ module record_reset_engine #(
                 `SAME_BANK(bank[b]);
             end
 
-            macro_pair #(
-                .ADDRESS(8),
-                .DATA   (64)
-            ) pair (
-                .open_original        (open_original),
-                .chip_enable_original (original.bank[b].memory.macro.ce_in),
-                .write_enable_original(original.bank[b].memory.macro.we_in),
-                .address_original     (original.bank[b].memory.macro.addr_in),
-                .data_original        (original.bank[b].memory.macro.wd_in),
-                .open_mutant          (open_mutant),
-                .chip_enable_mutant   (mutant.bank[b].memory.macro.ce_in),
-                .write_enable_mutant  (mutant.bank[b].memory.macro.we_in),
-                .address_mutant       (mutant.bank[b].memory.macro.addr_in),
-                .data_mutant          (mutant.bank[b].memory.macro.wd_in)
-            );
+            `MACRO_PAIR(pair, bank[b].memory.macro, 8, 64);
         end
     end
     else begin : temporal
@@ -392,37 +382,9 @@ module record_reset_engine #(
                 `SAME(history.bank[b].memory.macro.rd_out);
             end
 
-            macro_pair #(
-                .ADDRESS(8),
-                .DATA   (32)
-            ) pair (
-                .open_original        (open_original),
-                .chip_enable_original (original.bank[b].memory.macro.ce_in),
-                .write_enable_original(original.bank[b].memory.macro.we_in),
-                .address_original     (original.bank[b].memory.macro.addr_in),
-                .data_original        (original.bank[b].memory.macro.wd_in),
-                .open_mutant          (open_mutant),
-                .chip_enable_mutant   (mutant.bank[b].memory.macro.ce_in),
-                .write_enable_mutant  (mutant.bank[b].memory.macro.we_in),
-                .address_mutant       (mutant.bank[b].memory.macro.addr_in),
-                .data_mutant          (mutant.bank[b].memory.macro.wd_in)
-            );
+            `MACRO_PAIR(pair, bank[b].memory.macro, 8, 32);
 
-            macro_pair #(
-                .ADDRESS(11),
-                .DATA   (39)
-            ) history_pair (
-                .open_original        (open_original),
-                .chip_enable_original (original.history.bank[b].memory.macro.ce_in),
-                .write_enable_original(original.history.bank[b].memory.macro.we_in),
-                .address_original     (original.history.bank[b].memory.macro.addr_in),
-                .data_original        (original.history.bank[b].memory.macro.wd_in),
-                .open_mutant          (open_mutant),
-                .chip_enable_mutant   (mutant.history.bank[b].memory.macro.ce_in),
-                .write_enable_mutant  (mutant.history.bank[b].memory.macro.we_in),
-                .address_mutant       (mutant.history.bank[b].memory.macro.addr_in),
-                .data_mutant          (mutant.history.bank[b].memory.macro.wd_in)
-            );
+            `MACRO_PAIR(history_pair, history.bank[b].memory.macro, 11, 39);
         end
     end
 
