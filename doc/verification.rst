@@ -22,7 +22,8 @@ survivor that a short test can reach is answered by a check in one of the eleven
 is answered by an equivalence proof in ``tests/proofs``, which ``make proofs`` runs with its check on a wrong design.
 Every proof builds a product of the original and the mutated module with sby, starts from zeros, and proves by
 k-induction that every output stays equal. The macros are cut, with free read data that is shared only where both
-copies read the same row on the same edge, and the clock gates and the SRAM read ports are hand-written models. That
+copies read the same row on the same edge, and the clock gates and the SRAM read ports are hand-written models,
+shared by every proof in ``tests/proofs/common``. That
 nothing but the arbiter reads an engine's candidates is read from the RTL and not proved, as is the equality of the
 arbiter's other inputs in both blocks.
 

@@ -71,7 +71,7 @@ the other survivors, and documents; they change neither the flow nor the views.
 | DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-2's GDS with 0 markers, and the windows that no draw took are not checked |
 | hold repair time at global route | 27.6 minutes on one thread in release-2 (3,411 endpoints, 3,547 buffers). A tree-stage hold margin of 15 ps cut route-8's 57 minutes to 8 but doubled the hold buffers (hold-trial-1), and was not taken |
 | CI time | met: 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
-| duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body, and the proof's arbiter product repeats the arbiter's ports, which a two-copy product needs |
+| duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body. The proofs share their cell models, arbiter product, pipeline checks and shell steps in `tests/proofs/common`, but their miters still repeat each engine's port list for its two copies and the cut banks of each engine, which `duplicates` lists as 89 pairs against 836d211 (137 before the common folder). The record_reset and clock_gates proofs both prove the same arbiter product, with other solvers |
 
 ## Outline and RTL freeze
 
@@ -94,6 +94,7 @@ wrote, and the floorplan is built from it.
 | `flow/` | ORFS synthesis settings, SRAM timing views, the frozen outline, and the floorplan, power grid, scan, placement, clock tree, routing, repair, fill and hand-off stages |
 | `scripts/` | floorplan and scan check, clock report, Vt mix, channel check, gate-level scan-shift and four-state simulations, view check, abstract and pin table, layout picture |
 | `tests/cases/` | crafted bad inputs that each of the project's own checks must reject |
+| `tests/proofs/` | equivalence proofs of the mutants that no test can catch, with the cell models, arbiter product and shell steps they share in `common/` |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, verification and sign-off |
 | `runs/` | run table, run records, report excerpts |
