@@ -185,6 +185,8 @@ ci-16  42ab19d     the release run's synthesis and placement (8 threads), on the
                    new, faster machine
 ci-17  ae07c90     nothing                                                            6 min 57 s
 ci-18  d93bc8d     signoff-12's sign-off (8 threads)                                  7 min 40 s
+ci-19  5cdfef1     nothing; every mutant proof and its wrong-design check in CI for     7 min 38 s
+                   the first time
 =====  ==========  =================================================================  ==============================
 
 The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of
