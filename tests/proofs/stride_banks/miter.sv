@@ -5,7 +5,6 @@
 
 // Both copies are the stride engine as written. The mutation sits on a macro pin, so it is applied here, where
 // the cut macros are driven: mutant 20 writes bank 0 at every access, and mutant 105 accesses bank 3 in every cycle.
-// A read that only one copy makes, or that the copies make at different rows, returns free data in each.
 module stride_banks_miter #(
     parameter int MUTANT = 20
 ) (
@@ -61,23 +60,14 @@ module stride_banks_miter #(
     assign open_original = original.gate_enable | scan_en;
     assign open_mutant = mutant.gate_enable | scan_en;
 
-    // watched row {row, bank} and its copy in each macro
-    // the row is free in the first cycle and held after it
-    logic        started;
-    logic [8:0]  watch, watch_held;
-    logic [34:0] shadow_original, shadow_mutant, shadow_original_held, shadow_mutant_held;
-
-    assign watch = started ? watch_held : watch_start;
-    assign shadow_original = started ? shadow_original_held : shadow_start;
-    assign shadow_mutant = started ? shadow_mutant_held : shadow_start;
-
     logic [3:0]       access_original, access_mutant;
     logic [3:0]       write_original, write_mutant;
     logic [3:0][6:0]  row_original, row_mutant;
     logic [3:0][34:0] data_original, data_mutant;
-    logic [3:0]       watched;
-    logic [3:0]       matched;
+    logic [3:0][63:0] next_original, next_mutant;
     logic [3:0]       owned;
+    logic [8:0]       watch;
+    logic [34:0]      shadow_original, shadow_mutant;
 
     for (genvar b = 0; b < 4; b++) begin : bank
         logic chip_enable_mutant;
@@ -94,16 +84,8 @@ module stride_banks_miter #(
         assign row_mutant[b] = mutant.bank[b].sram_address;
         assign data_original[b] = original.bank[b].sram_write_data;
         assign data_mutant[b] = mutant.bank[b].sram_write_data;
-        assign matched[b] = access_original[b] & access_mutant[b] & (row_original[b] == row_mutant[b]);
-        assign watched[b] = watch[1:0] == 2'(b) && row_original[b] == watch[8:2];
-
-        // a macro returns the old row, also when it writes
-        assign original.bank[b].memory.macro.next_data = !matched[b] ? {29'd0, bank_free_original[b]}
-                                                       : watched[b] ? {29'd0, shadow_original}
-                                                       : {29'd0, bank_shared[b]};
-        assign mutant.bank[b].memory.macro.next_data = !matched[b] ? {29'd0, bank_free_mutant[b]}
-                                                     : watched[b] ? {29'd0, shadow_mutant}
-                                                     : {29'd0, bank_shared[b]};
+        assign original.bank[b].memory.macro.next_data = next_original[b];
+        assign mutant.bank[b].memory.macro.next_data = next_mutant[b];
 
         // an access in flight on the watched row will write it back
         assign owned[b] = watch[1:0] == 2'(b)
@@ -115,20 +97,31 @@ module stride_banks_miter #(
                              && original.bank[b].controller.parked_row == watch[8:2]));
     end
 
-    always_ff @(posedge clk) begin
-        started <= 1'b1;
-        watch_held <= watch;
-        shadow_original_held <= shadow_original;
-        shadow_mutant_held <= shadow_mutant;
-        for (int b = 0; b < 4; b++) begin
-            if (write_original[b] && watched[b]) begin
-                shadow_original_held <= data_original[b];
-            end
-            if (write_mutant[b] && watch[1:0] == 2'(b) && row_mutant[b] == watch[8:2]) begin
-                shadow_mutant_held <= data_mutant[b];
-            end
-        end
-    end
+    // macros, with the watched row {row, bank} and its copy in each
+    bank_product #(
+        .ROW_BITS(7),
+        .WIDTH   (35)
+    ) banks (
+        .clk               (clk),
+        .access_original   (access_original),
+        .access_mutant     (access_mutant),
+        .write_original    (write_original),
+        .write_mutant      (write_mutant),
+        .row_original      (row_original),
+        .row_mutant        (row_mutant),
+        .data_original     (data_original),
+        .data_mutant       (data_mutant),
+        .bank_shared       (bank_shared),
+        .bank_free_original(bank_free_original),
+        .bank_free_mutant  (bank_free_mutant),
+        .watch_start       (watch_start),
+        .shadow_start      (shadow_start),
+        .next_original     (next_original),
+        .next_mutant       (next_mutant),
+        .watch             (watch),
+        .shadow_original   (shadow_original),
+        .shadow_mutant     (shadow_mutant)
+    );
 
     // controllers
     // forwarding is compared only in the bank that holds the lookup
@@ -152,14 +145,6 @@ module stride_banks_miter #(
             if (valid_original[k]) begin
                 assert (addr_original[k] == addr_mutant[k]);
                 assert (confidence_original[k] == confidence_mutant[k]);
-            end
-        end
-
-        // reads of the watched row see one value, a write returns data that nothing takes
-        // other rows share read data; this check, holding for any watched row, makes that sound
-        for (int b = 0; b < 4; b++) begin
-            if (matched[b] && watched[b] && !write_original[b]) begin
-                assert (shadow_original == shadow_mutant);
             end
         end
 

@@ -17,6 +17,7 @@ if [ "${1:-}" = bad ]; then
 fi
 
 sources="rtl/clock_gate.sv rtl/table_controller.sv rtl/sram_128x64.sv rtl/stride_engine.sv tests/proofs/common/cells.sv
+         tests/proofs/common/banks.sv
          $work/miter.sv"
 top=stride_banks_miter
 for mutant in 20 105; do
