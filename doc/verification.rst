@@ -43,12 +43,19 @@ proof                mutants                                                 che
 ``clock_gates``      seed 2 mutant 12, seed 3 mutant 21, seed 4 mutant 14,   a gate enable without one of its
                      seed 5 mutant 21, an engine's clock gate held open      terms; a duplicate compare without
                                                                              the valid
+``contention``       seed 4 mutant 2, bit 0 of the occupancy level stuck     the bit stuck at 1
+                     at 0 in the contention compare
+``spatial_banks``    seed 4 mutant 30, spatial bank 2 chip enable stuck at   a write at every read of bank 2
+                     1
 ===================  ======================================================  ======================================
 
-Six survivors are not proved. On seed 4, mutant 2 (bit 0 of the occupancy level in the contention compare) was read
-over its 16 value pairs and gives the same larger level, mutant 30 adds idle reads of spatial bank 2, and control
-mutant 97 needs 65,536 spatial issues before a counter is read. On seed 5, mutants 2 (RRPV aging in shadow bank 1), 5
-(bit 26 of a parked bank 1 word) and control mutant 93 (the duplicate compare's choice of loser) were not analysed.
+The cut macros of ``stride_banks`` and ``spatial_banks``, with their watched row, are one module in
+``tests/proofs/common``. The two seed 4 proofs run with ``sh tests/proofs/NAME/run.sh`` and are not yet part of
+``make proofs``.
+
+Four survivors are not proved. Seed 4 control mutant 97 needs 65,536 spatial issues before a counter is read. On
+seed 5, mutants 2 (RRPV aging in shadow bank 1), 5 (bit 26 of a parked bank 1 word) and control mutant 93 (the
+duplicate compare's choice of loser) were not analysed.
 ``runs/bench.rst`` lists every survivor of the five draws with its answer.
 
 Own checks

@@ -303,12 +303,10 @@ seed 2       20 and 105, stride bank write and chip         proved, ``tests/proo
 seed 3       14, bit 3 of ``record_addr``'s reset value     proved, ``tests/proofs/record_reset``
 seed 3       21, usefulness gate held open                  proved, ``tests/proofs/clock_gates``
 seed 4       14, spatial gate enable stuck at 1             proved, ``tests/proofs/clock_gates``
-seed 4       2, bit 0 of the occupancy level in the         not proved by a tool; the 16 value pairs were read, and
-             contention compare                             the compare picks the larger level, which is the same
-                                                            where the mutant differs
-seed 4       30, spatial bank 2 ``parked_valid`` stuck in   not proved; read as adding idle reads of bank 2, whose
-             its chip enable                                data reaches only invalid candidates, and a bank 2
-                                                            probe passed under the mutant
+seed 4       2, bit 0 of the occupancy level in the         proved, ``tests/proofs/contention``
+             contention compare
+seed 4       30, spatial bank 2 ``parked_valid`` stuck in   proved, ``tests/proofs/spatial_banks``
+             its chip enable
 seed 4       97, low-half compare of a 32-bit counter       not reached; it needs 65,536 spatial issues before the
                                                             counter is read
 seed 5       15, bit 2 of the filter's write pointer at     proved, ``tests/proofs/filter_pointer``
@@ -320,4 +318,6 @@ seed 5       5, bit 26 of a parked usefulness word of       not analysed; bits 3
 seed 5       93, the duplicate compare's choice of loser    not analysed
 ===========  =============================================  =======================================================
 
-``make proofs`` runs every proof above and its check on a wrong design, which must fail from the start state.
+``make proofs`` runs every proof above and its check on a wrong design, which must fail from the start state, apart from
+``contention`` and ``spatial_banks``, which were run with ``sh tests/proofs/NAME/run.sh`` and its ``bad`` form. The first
+passed in under a second and the second in 13 s, and their checks failed from the start state at steps 2 and 1.

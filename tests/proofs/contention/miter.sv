@@ -1,9 +1,9 @@
-// proof that seed 4 mutant 2 changes no output of the issue throttle, run by sh tests/proofs/contention_level/run.sh
+// proof that seed 4 mutant 2 changes no output of the issue throttle, run by sh tests/proofs/contention/run.sh
 
 // The mutant compares the backpressure with the occupancy level less its bit 0. The two compares differ only where
 // the backpressure equals an odd occupancy level, and there both arms load the same value. Every input is free and
 // shared, reset included, and both copies start from zeros.
-module contention_level_miter (
+module contention_miter (
     input  logic            clk,
     input  logic            reset,
     input  logic [5:0]      dq_occupancy,

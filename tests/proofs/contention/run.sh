@@ -1,9 +1,9 @@
-# proof that seed 4 mutant 2 changes no output of the issue throttle, run by sh tests/proofs/contention_level/run.sh
+# proof that seed 4 mutant 2 changes no output of the issue throttle, run by sh tests/proofs/contention/run.sh
 # (and with "bad", its check on a wrong mutant)
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 . "$here/../common/proof.sh"
-start proof_contention_level
+start proof_contention
 
 # mutant 2: bit 0 of the occupancy level stuck at 0 in the compare with the backpressure
 sed -e 's/^module issue_throttle (/module issue_throttle_mutant (/' \
@@ -20,8 +20,8 @@ if [ "${1:-}" = bad ]; then
 fi
 
 yosys -q -l "$work/miter.log" -p "read_slang rtl/issue_throttle.sv $work/issue_throttle_mutant.sv $here/miter.sv \
-    --top contention_level_miter; hierarchy -top contention_level_miter; proc; flatten; opt_clean;
+    --top contention_miter; hierarchy -top contention_miter; proc; flatten; opt_clean;
     write_rtlil $work/miter.il"
 
-run_tasks "$here/contention_level.sby" miter
+run_tasks "$here/contention.sby" miter
 check_tasks "${1:-}" miter
