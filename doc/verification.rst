@@ -53,7 +53,8 @@ The cut macros of ``stride_banks`` and ``spatial_banks``, with their watched row
 ``tests/proofs/common``. The two seed 4 proofs run with ``sh tests/proofs/NAME/run.sh`` and are not yet part of
 ``make proofs``.
 
-Four survivors are not proved. Seed 4 control mutant 97 needs 65,536 spatial issues before a counter is read. On
+Four survivors are not answered. Seed 4 control mutant 97 needs 65,536 spatial issues before a counter is read, which
+a run of about 74,000 cycles reaches (``runs/bench.rst``), but no run of the bench does. On
 seed 5, mutants 2 (RRPV aging in shadow bank 1), 5 (bit 26 of a parked bank 1 word) and control mutant 93 (the
 duplicate compare's choice of loser) were not analysed.
 ``runs/bench.rst`` lists every survivor of the five draws with its answer.

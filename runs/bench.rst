@@ -307,8 +307,14 @@ seed 4       2, bit 0 of the occupancy level in the         proved, ``tests/proo
              contention compare
 seed 4       30, spatial bank 2 ``parked_valid`` stuck in   proved, ``tests/proofs/spatial_banks``
              its chip enable
-seed 4       97, low-half compare of a 32-bit counter       not reached; it needs 65,536 spatial issues before the
-                                                            counter is read
+seed 4       97, low-half compare of a 32-bit counter       not caught by the bench; it needs 65,536 spatial issues
+                                                            before ``ISSUED`` of the spatial engine is read. A trial
+                                                            run outside the bench reached it in 74,111 cycles
+                                                            (0.86 s on the RTL), with only the spatial engine
+                                                            enabled and records cycling over 128 trained regions
+                                                            in turn through the four banks. It took 69,111 spatial
+                                                            requests, and under the mutant the read of register
+                                                            0C gave 0000_0E01 where the model gave 0001_0E01
 seed 5       15, bit 2 of the filter's write pointer at     proved, ``tests/proofs/filter_pointer``
              reset
 seed 5       21, stream gate held open                      proved, ``tests/proofs/clock_gates``
@@ -321,3 +327,8 @@ seed 5       93, the duplicate compare's choice of loser    not analysed
 ``make proofs`` runs every proof above and its check on a wrong design, which must fail from the start state, apart from
 ``contention`` and ``spatial_banks``, which were run with ``sh tests/proofs/NAME/run.sh`` and its ``bad`` form. The first
 passed in under a second and the second in 13 s, and their checks failed from the start state at steps 2 and 1.
+
+On 3d1eeca, ``--only bench,coverage,mutants`` (3 jobs) gave 29 of 30 and 19 of 20 on the default draw, with
+``bench_cycles`` 5,748, an issue rate of 100%, lines at 99.8%, branches at 99.7% and the eleven runs at 1.27 s on the
+RTL. ``--only mutants --seed 4`` gave 27 of 30 and 19 of 20. The command does not read ``tests/proofs``, so it still
+lists 2 and 30 with 14 and control 97 as survivors.
