@@ -337,7 +337,7 @@ ci-parts: model bench proofs ci-flow
 
 # Equivalence proofs of the mutants that no test can catch, each with its check on a wrong mutant. A proof and its
 # check share one work folder, so the check waits for the proof.
-PROOFS := mutant106 shadow_rows stride_banks filter_pointer record_reset clock_gates
+PROOFS := mutant106 shadow_rows stride_banks filter_pointer record_reset clock_gates contention spatial_banks
 .PHONY: proofs $(addprefix proof-,$(PROOFS)) $(addsuffix -bad,$(addprefix proof-,$(PROOFS)))
 proofs: $(addprefix proof-,$(PROOFS)) $(addsuffix -bad,$(addprefix proof-,$(PROOFS)))
 $(addsuffix -bad,$(addprefix proof-,$(PROOFS))): proof-%-bad: proof-%

@@ -50,8 +50,7 @@ proof                mutants                                                 che
 ===================  ======================================================  ======================================
 
 The cut macros of ``stride_banks`` and ``spatial_banks``, with their watched row, are one module in
-``tests/proofs/common``. The two seed 4 proofs run with ``sh tests/proofs/NAME/run.sh`` and are not yet part of
-``make proofs``.
+``tests/proofs/common``.
 
 Four survivors are not answered. Seed 4 control mutant 97 needs 65,536 spatial issues before a counter is read, which
 a run of about 74,000 cycles reaches (``runs/bench.rst``), but no run of the bench does. On

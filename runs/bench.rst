@@ -324,9 +324,9 @@ seed 5       5, bit 26 of a parked usefulness word of       not analysed; bits 3
 seed 5       93, the duplicate compare's choice of loser    not analysed
 ===========  =============================================  =======================================================
 
-``make proofs`` runs every proof above and its check on a wrong design, which must fail from the start state, apart from
-``contention`` and ``spatial_banks``, which were run with ``sh tests/proofs/NAME/run.sh`` and its ``bad`` form. The first
-passed in under a second and the second in 13 s, and their checks failed from the start state at steps 2 and 1.
+``make proofs`` runs every proof above and its check on a wrong design, which must fail from the start state.
+``contention`` passes in under a second and ``spatial_banks`` in 13 s, and their checks fail from the start state at
+steps 2 and 1.
 
 On 3d1eeca, ``--only bench,coverage,mutants`` (3 jobs) gave 29 of 30 and 19 of 20 on the default draw, with
 ``bench_cycles`` 5,748, an issue rate of 100%, lines at 99.8%, branches at 99.7% and the eleven runs at 1.27 s on the
