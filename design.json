@@ -72,6 +72,7 @@
       "+test=dueling",
       "+test=ring",
       "+test=tables",
+      "+test=counters",
       "+test=random +seed=1 +slice=18"
     ],
     "timescale": "1ns/1ps"

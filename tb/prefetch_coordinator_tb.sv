@@ -2099,6 +2099,67 @@ module prefetch_coordinator_tb;
         check_counters();
     endtask
 
+    // Four half-page regions, one in each spatial bank, trained with lines 0, 2, ..., 30. Records go through the
+    // banks in turn so that no read is refused.
+    function automatic logic [33:0] region_line(int region, int line);
+        return line_address(22'h0_4a0 + 22'(region / 2), 32 * (region % 2) + line);
+    endfunction
+
+    // the counter is read with the core quiet, so it must equal the count of requests exactly
+    logic [31:0] spatial_reads [$];
+
+    task automatic check_spatial_issued();
+        logic [31:0] value;
+
+        quiesce();
+        ring_read(STATUS + 8'(2 + SPATIAL), value);
+        spatial_reads.push_back(value);
+        if (value != 32'(taken_per_engine[SPATIAL]) || value != expected_issued[SPATIAL])
+            fail($sformatf("ISSUED[%0d] reads %h, %0d requests taken, model %h", SPATIAL, value,
+                           taken_per_engine[SPATIAL], expected_issued[SPATIAL]));
+    endtask
+
+    // ISSUED of the spatial engine taken past 65,535, so that its low half carries into its high half
+    task automatic test_counters();
+        int line = 0;
+        int region = 0;
+
+        start();
+        enable_engines(4'b0100);
+
+        for (int o = 0; o < 32; o += 2)
+            for (int r = 0; r < 4; r++)
+                send(region_line(r, o), 6'd9, 1'b1);
+
+        // Each record of a lap proposes its lines o + 2 and o + 4. The next set replaces the held one, so one
+        // request is issued for each record.
+        while (taken_per_engine[SPATIAL] < 65536 - 16) begin
+            send(region_line(region, line), 6'd9, 1'b1);
+            region = (region + 1) % 4;
+            if (region == 0) begin
+                line = (line + 2) % 30;
+                taken.delete();
+            end
+        end
+        check_spatial_issued();
+
+        // Lone records two lines apart in one region. The first issues two lines, and each later one issues only
+        // o + 4, because o + 2 is still in the filter. The counter is read after every step across the carry.
+        for (region = 0; taken_per_engine[SPATIAL] < 65538; region = (region + 1) % 4)
+            for (line = 0; line < 28 && taken_per_engine[SPATIAL] < 65538; line += 2) begin
+                send(region_line(region, line), 6'd9, 1'b1);
+                check_spatial_issued();
+            end
+
+        // a step of two lines can skip a value, so both sides of the carry must have been read
+        if (!(32'hffff inside {spatial_reads}) || !(32'h1_0000 inside {spatial_reads}))
+            fail($sformatf("ISSUED[%0d] read from %h to %h without both 0000ffff and 00010000", SPATIAL,
+                           spatial_reads[0], spatial_reads[$]));
+        $display("ISSUED[%0d] read %0d times from %h to %h", SPATIAL, spatial_reads.size(), spatial_reads[0],
+                 spatial_reads[$]);
+        check_counters();
+    endtask
+
     // constrained-random mix against the model
     task automatic test_random();
         int strides [10] = '{1, -1, 2, -2, 3, 4, -4, 5, 8, -7};
@@ -2180,6 +2241,7 @@ module prefetch_coordinator_tb;
             "tables": budget_cycles = 26000;
             "dueling": budget_cycles = 32000;
             "random": budget_cycles = 40000;
+            "counters": budget_cycles = 70000;
             default: budget_cycles = 12000;
         endcase
         fork
@@ -2201,6 +2263,7 @@ module prefetch_coordinator_tb;
             "ring": test_ring();
             "tables": test_tables();
             "random": test_random();
+            "counters": test_counters();
             default: fail("unknown test");
         endcase
 
