@@ -1115,6 +1115,43 @@ module prefetch_coordinator_tb;
         expect_takes("stride beside a masked temporal duplicate", lines, STRIDE);
     endtask
 
+    // At the edge that lifts the barred stride engine from level 2 to 3, the stream engine stays at 3 and is not
+    // barred. In the next cycle both keys carry level 3 while the mask still bars stride. One record brings line
+    // 23 in stride slot 0 and in stream slot 3 at confidence 1, where the stride key wins on engine order. The
+    // masked stride slot still removes the stream duplicate, so stream requests line 22 alone.
+    task automatic masked_stride_duplicate(longint edge_number);
+        logic [21:0] page = 22'h3_7200;
+        logic [33:0] lines [$];
+
+        if (edge_count > edge_number - 150)
+            fail("no room for the masked stride duplicate before the epoch edge");
+        until_edge(edge_number - 150);
+
+        // stride 3 for requester 44 from line 14, and two far steps of requester 45 that leave the stream
+        // tracker at line 19 with confidence 0, so that line 20 is a stream step of 1 at confidence 1
+        send(line_address(page, 14), 6'd44, 1'b1);
+        idle(20);
+        send(line_address(page, 17), 6'd44, 1'b1);
+        idle(20);
+        send(line_address(page, 40), 6'd45, 1'b1);
+        idle(20);
+        send(line_address(page, 19), 6'd45, 1'b1);
+        idle(20);
+
+        taken.delete();
+        until_edge(edge_number - 5);
+        send(line_address(page, 20), 6'd44, 1'b1);
+        while (edge_count < edge_number)
+            idle(1);
+        if (!(model.engine_mask[STRIDE] && !model.engine_mask[STREAM]
+                && model.accuracy[STRIDE] == 2'd3 && model.accuracy[STREAM] == 2'd3
+                && model.slots[0].valid && model.slots[3].valid && model.slots[0].line == model.slots[3].line))
+            fail("masked stride duplicate not set up in the cycle after the epoch edge");
+        idle(30);
+        lines = '{line_address(page, 22)};
+        expect_takes("stream beside a masked stride duplicate", lines, STREAM);
+    endtask
+
     // Sixteen stream requests after a core reset fill the filter. Reset clears every valid bit but the entries
     // keep their lines, so after a second reset the same records must give the same sixteen requests, each line
     // meeting its old entry before it is overwritten. After a third reset the sixteenth line comes again as the
@@ -1275,6 +1312,7 @@ module prefetch_coordinator_tb;
         configure(32'h0000_02ff, DEFAULTS[1], shares, 32'h0000_00d0);
         dq_occupancy = 6'd60;
         window = (edge_count - reset_edge - 1) / 4096;
+        masked_stride_duplicate(epoch_end(int'(window) + 2));
         until_edge(epoch_end(int'(window) + 2) + 40);
         check_counters(1);
         for (int engine = 0; engine < 4; engine++)
@@ -1386,6 +1424,27 @@ module prefetch_coordinator_tb;
         core_reset(8);
         until_edge(reset_edge + 300);
         samples_on_level_bounds();
+        bank_one_aging();
+    endtask
+
+    // Bank 1 inserts every line at RRPV 2. In one empty row, eight misses fill the ways, and the ninth replaces
+    // way 0 and ages ways 1 to 7 to 3. Six more replace ways 1 to 6 without aging, so the sixteenth must replace
+    // way 7, the only way left at 3, and the line of the ninth still hits. The selector then falls by 16, one for
+    // each miss.
+    task automatic bank_one_aging();
+        logic [21:0] page = 22'h2_c01b;
+        int first;
+        int last;
+
+        read_selector(first);
+        for (int k = 0; k < 16; k++) begin
+            send(line_address(page + 22'(32 * k), 48), 6'd62, 1'b1);
+            idle(1);
+        end
+        send(line_address(page + 22'(32 * 8), 48), 6'd62, 1'b1);
+        read_selector(last);
+        if (last != first - 16)
+            fail($sformatf("selector %0d from %0d after 16 misses and one hit in one bank-1 row", last, first));
     endtask
 
     // In the first epoch after a reset, stride prefetches fill all eight ways of a bank-0 row and of a bank-1
