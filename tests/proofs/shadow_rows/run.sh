@@ -1,5 +1,5 @@
-# proof that seed 2 mutants 2 and 24 change no output, run by sh tests/proofs/shadow_rows/run.sh (and with "bad",
-# its checks on a wrong mutant and a wrong relation)
+# proof that seed 2 mutants 2 and 24 and seed 5 mutant 5 change no output, run by sh tests/proofs/shadow_rows/run.sh
+# (and with "bad", its checks on wrong mutants and a wrong relation)
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 . "$here/../common/proof.sh"
@@ -33,5 +33,42 @@ for task in engine spare; do
         write_rtlil $work/$task.il"
 done
 
-run_tasks "$here/shadow_rows.sby" engine spare
-check_tasks "${1:-}" engine spare
+# seed 5 mutant 5: bit 26 of a row set when bank 1 parks a write, in a copy of the usefulness tracker
+# With "bad", bit 22 is set in its place, which is part of the RRPV of way 0.
+bit=26
+if [ "${1:-}" = bad ]; then
+    bit=22
+fi
+sed -e "s/^module table_controller #(/module table_controller_mutant #(\n    parameter  bit MUTATED = 1'b0,/" \
+    -e "0,/parked_data <= pending_data;/s//parked_data <= pending_data | (WIDTH'(MUTATED) << $bit);/" \
+    rtl/table_controller.sv > "$work/table_controller_mutant.sv"
+grep -q "parked_data <= pending_data | (WIDTH'(MUTATED) << $bit);" "$work/table_controller_mutant.sv"
+sed -e 's/^module usefulness_tracker (/module usefulness_tracker_mutant (/' \
+    -e 's/^        table_controller #(/        table_controller_mutant #(\n            .MUTATED(b == 1),/' \
+    rtl/usefulness_tracker.sv > "$work/usefulness_tracker_mutant.sv"
+grep -q "MUTATED(b == 1)," "$work/usefulness_tracker_mutant.sv"
+
+yosys -q -l "$work/parked.log" -p "read_slang rtl/clock_gate.sv tests/proofs/common/cells.sv rtl/table_controller.sv \
+    $work/table_controller_mutant.sv rtl/sram_64x256.sv rtl/usefulness_tracker.sv \
+    $work/usefulness_tracker_mutant.sv $here/parked.sv --top parked_check; hierarchy -top parked_check;
+    proc; flatten; memory; opt_clean; write_rtlil $work/parked.flat.il"
+python3 tests/proofs/common/ungate.py "$work/parked.flat.il" "$work/parked.gated.il"
+yosys -q -p "read_rtlil $work/parked.gated.il; dffunmap; write_rtlil $work/parked.unmapped.il"
+python3 tests/proofs/clock_gates/share.py "$work/parked.unmapped.il" "$work/parked.il" pending_data parked_data \
+    forward_data_q rd_out
+
+# the wrong mutant is run from the start state, since its parked write is four edges in
+if [ "${1:-}" = bad ]; then
+    run_tasks "$here/shadow_rows.sby" engine spare parked_trace
+    status=0
+    check_tasks bad engine spare || status=1
+    if traced "$work/parked_trace.out"; then
+        grep "summary: *failed assertion" "$work/parked_trace.out" | head -2
+    else
+        echo "FAIL no trace from the start state shows the wrong mutant in task parked"
+        status=1
+    fi
+    exit $status
+fi
+run_tasks "$here/shadow_rows.sby" engine spare parked
+check_tasks good engine spare parked
