@@ -307,21 +307,16 @@ seed 4       2, bit 0 of the occupancy level in the         proved, ``tests/proo
              contention compare
 seed 4       30, spatial bank 2 ``parked_valid`` stuck in   proved, ``tests/proofs/spatial_banks``
              its chip enable
-seed 4       97, low-half compare of a 32-bit counter       not caught by the bench; it needs 65,536 spatial issues
-                                                            before ``ISSUED`` of the spatial engine is read. A trial
-                                                            run outside the bench reached it in 74,111 cycles
-                                                            (0.86 s on the RTL), with only the spatial engine
-                                                            enabled and records cycling over 128 trained regions
-                                                            in turn through the four banks. It took 69,111 spatial
-                                                            requests, and under the mutant the read of register
-                                                            0C gave 0000_0E01 where the model gave 0001_0E01
+seed 4       97, low-half compare of a 32-bit counter       caught in bench-7 by the counters run, which takes
+                                                            ``ISSUED`` of the spatial engine past 65,535
 seed 5       15, bit 2 of the filter's write pointer at     proved, ``tests/proofs/filter_pointer``
              reset
 seed 5       21, stream gate held open                      proved, ``tests/proofs/clock_gates``
-seed 5       2, RRPV aging of shadow bank 1                 not analysed
-seed 5       5, bit 26 of a parked usefulness word of       not analysed; bits 31:24 of a way are read by nothing,
-             bank 1                                         as for seed 2 mutant 24, but no proof was run for it
-seed 5       93, the duplicate compare's choice of loser    not analysed
+seed 5       2, RRPV aging of shadow bank 1                 caught in bench-7 by the dueling run's aging check
+seed 5       5, bit 26 of a parked usefulness word of       proved, task ``parked`` of ``tests/proofs/shadow_rows``
+             bank 1
+seed 5       93, the duplicate compare's choice of loser    caught in bench-7 by the throttle run's masked stride
+                                                            duplicate
 ===========  =============================================  =======================================================
 
 ``make proofs`` runs every proof above and its check on a wrong design, which must fail from the start state.
@@ -332,3 +327,41 @@ On 3d1eeca, ``--only bench,coverage,mutants`` (3 jobs) gave 29 of 30 and 19 of 2
 ``bench_cycles`` 5,748, an issue rate of 100%, lines at 99.8%, branches at 99.7% and the eleven runs at 1.27 s on the
 RTL. ``--only mutants --seed 4`` gave 27 of 30 and 19 of 20. The command does not read ``tests/proofs``, so it still
 lists 2 and 30 with 14 and control 97 as survivors.
+
+Run bench-7
+-----------
+
+Run bench-7 is the same five draws on 61455d8 (``--only bench,coverage,mutants`` and ``--only mutants --seed`` 2 to
+5, 2 jobs each), with three more checks for the survivors that a test can reach.
+
+* A twelfth run, ``counters``, enables the spatial engine alone and takes its ``ISSUED`` count past 65,535 from four
+  trained regions. It reads the register through the ring at every step across the carry, from 0000_fffa to
+  0001_0002, and then checks every counter. It takes 67,433 cycles under a watchdog of 70,000 and catches seed 4
+  control mutant 97, the low half's full compare, with ``ISSUED[2] reads 00000000, 65536 requests taken, model
+  00010000``. A guard fails the run unless the reads include 0000_ffff and 0001_0000; that guard has not been seen to
+  fail on a bad input.
+* The dueling run fills an empty bank 1 shadow row with sixteen misses and then hits the line of the ninth. Bank 1
+  inserts at RRPV 2, so the sixteenth miss must replace way 7 after the aging add. Seed 5 mutant 2 evicts way 0
+  instead and fails with ``selector 478 from 495 after 16 misses and one hit in one bank-1 row``. The run now takes
+  30,036 cycles.
+* The throttle run brings line 23 in the masked stride slot 0 and in stream slot 3 in the cycle after the edge that
+  lifts stride from level 2 to 3 beside stream at 3. Stride wins on engine order and is masked, so stream must request
+  line 22 alone. Seed 5 control mutant 93 fails with ``pf_valid 1, model 0 at edge 24621``.
+
+Seed 5 mutant 5 (bit 26 of a parked bank 1 word) is proved by a third task of ``tests/proofs/shadow_rows``,
+``parked``, a product of two usefulness trackers whose row words must be equal outside bits 31:24 of each way. It
+rests on the row update being cut, as the ``spare`` task does.
+
+===========  ==================  ==================  =================================================================
+draw         all modules         control logic       survivors, each proved
+===========  ==================  ==================  =================================================================
+default      29 of 30            19 of 20            23, 106
+seed 2       26 of 30            19 of 20            2, 12, 20, 24; control 105
+seed 3       28 of 30            20 of 20            14, 21
+seed 4       27 of 30            20 of 20            2, 14, 30
+seed 5       27 of 30            20 of 20            5, 15, 21
+===========  ==================  ==================  =================================================================
+
+Lines and branches reach 100% (bench-6: 99.8% and 99.7%), ``bench_cycles`` of the workload stays at 5,748, and the
+twelve runs take 1.35 s on the RTL, 210,707 cycles against 143,274 in bench-6. ``signoff run --only gatesim`` with this bench on release-2's two netlists passed
+24 of 24 runs in 161 s on 4 jobs. No survivor of the five draws is left without a test or a proof.

@@ -40,8 +40,8 @@ are release-2's, and equal route-13's byte for byte.
 | static IR drop | 2% per rail | VDD 1.00% (7.03 mV), VSS 0.91% (6.38 mV) | release-2 |
 | DRC | no class beyond a stock block's | 0 in the deck's 258 rules on the default draw of 125 windows and on the draws of seeds 4 and 5; 0 router markers | release-2, drc-4, drc-5 |
 | LVS | clean | clean | release-2 |
-| line and branch coverage | 90% | 99.8% and 99.7% | release-2, bench-6 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 on the default draw; seeds 2 to 5 give 26, 28, 27 and 26 of 30 and 19, 20, 19 and 19 of 20. Every survivor but six of seeds 4 and 5 is proved equivalent (`make proofs`, doc/verification.rst) | release-2, bench-6 |
+| line and branch coverage | 90% | 100% and 100% (bench-7); 99.8% and 99.7% in release-2's sign-off | release-2, bench-7 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 on the default draw; seeds 2 to 5 give 26, 28, 27 and 27 of 30 and 19, 20, 20 and 20 of 20. Every survivor of the five draws is proved equivalent (`make proofs`, doc/verification.rst) | release-2, bench-7 |
 | power, workload | | 99.5 mW at TT | release-2 |
 
 Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are estimates.
@@ -57,8 +57,10 @@ The RTL is the same in both. Release 1.1 routes the clock trees above their leav
 took insertion at SS from 353.2 to 326.8 ps, skew from 71.2 to 52.6 ps and hold at FF from +0.3 to +2.3 ps. Its
 repair-stage cases build a swap list of their own, its hold-buffer stage has cases for the unknown endpoint and the
 moved cell, and its testbench has four more checks, written for survivors of the seed 2 and 3 mutant draws. The
-commits after e84a845 add three more checks for survivors of the seed 4 draw (bench-6), the equivalence proofs of
-the other survivors, and documents; they change neither the flow nor the views.
+commits after e84a845 add six more checks, a twelfth run among them, for survivors of the seed 4 and 5 draws
+(bench-6 and bench-7), the equivalence proofs of the other survivors, and documents; they change neither the flow nor
+the views. With the bench of bench-7, release-2's two netlists pass every gate-level run (`signoff run --only
+gatesim`, 24 of 24).
 
 ## Open items
 
@@ -67,7 +69,7 @@ the other survivors, and documents; they change neither the flow nor the views.
 | hold margin at FF | +2.3 ps at FF (release-2): met, with little margin. The hold-buffer stage mends what stays under 0 ps after the threshold swaps, and did so on route-11 (eco-trial-2); it adds no margin where the swaps reach 0 |
 | scan inputs' hold in the views | in the view check of route-13's hand-off views, `scan_en` and `scan_in` have -1.83 ps of hold at FF under the hand-off constraints' budget, flat and model alike (route-10's views: +13.40 ps). Sign-off's hold is met (+2.3 ps). The integration notes state the arrival that the level above must keep; the budget itself was not changed |
 | hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. In `make own-checks`, `eco-buffer-bad` (an endpoint the database does not hold) and `eco-buffer-moved-bad` (a tap cell left SUGGESTED, which legalization moves) each stop the apply step with their own error on route-13. The cell-count rule has never been seen to fail. Its case, `eco-buffer-count-bad`, stops on RSZ-3017 before the rule, because no input is known that makes insert_buffer add other than one cell. It is a listed miss, which every `make signoff` runs and reports without letting it decide the run |
-| unproved mutant survivors | six survivors of the seed 4 and 5 draws are neither caught nor proved: seed 4 mutants 2 and 30 and control mutant 97, seed 5 mutants 2 and 5 and control mutant 93 (doc/verification.rst, runs/bench.rst) |
+| counters run's guard | the counters run fails unless its reads of `ISSUED` include 0000_ffff and 0001_0000; that guard has not been seen to fail on a bad input. The run adds 67,433 cycles, so the twelve runs now take 210,707 cycles and every gate-level repeat about half as long again as in release-2's sign-off |
 | DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-2's GDS with 0 markers, and the windows that no draw took are not checked |
 | hold repair time at global route | 27.6 minutes on one thread in release-2 (3,411 endpoints, 3,547 buffers). A tree-stage hold margin of 15 ps cut route-8's 57 minutes to 8 but doubled the hold buffers (hold-trial-1), and was not taken |
 | CI time | met: 7 min 38 s in ci-19 on 5cdfef1, with every mutant proof; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
