@@ -104,7 +104,7 @@ for task in $tasks; do
     python3 tests/proofs/common/ungate.py "$work/$task.flat.il" "$work/$task.il"
     if [ -n "$kept" ]; then
         yosys -q -p "read_rtlil $work/$task.il; dffunmap; write_rtlil $work/$task.unmapped.il"
-        python3 "$here/share.py" "$work/$task.unmapped.il" "$work/$task.il" $kept
+        python3 tests/proofs/common/share.py "$work/$task.unmapped.il" "$work/$task.il" $kept
     fi
 
     check $task || status=1

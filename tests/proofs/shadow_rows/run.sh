@@ -54,7 +54,7 @@ yosys -q -l "$work/parked.log" -p "read_slang rtl/clock_gate.sv tests/proofs/com
     proc; flatten; memory; opt_clean; write_rtlil $work/parked.flat.il"
 python3 tests/proofs/common/ungate.py "$work/parked.flat.il" "$work/parked.gated.il"
 yosys -q -p "read_rtlil $work/parked.gated.il; dffunmap; write_rtlil $work/parked.unmapped.il"
-python3 tests/proofs/clock_gates/share.py "$work/parked.unmapped.il" "$work/parked.il" pending_data parked_data \
+python3 tests/proofs/common/share.py "$work/parked.unmapped.il" "$work/parked.il" pending_data parked_data \
     forward_data_q rd_out
 
 # the wrong mutant is run from the start state, since its parked write is four edges in
