@@ -187,6 +187,8 @@ ci-17  ae07c90     nothing                                                      
 ci-18  d93bc8d     signoff-12's sign-off (8 threads)                                  7 min 40 s
 ci-19  5cdfef1     nothing; every mutant proof and its wrong-design check in CI for     7 min 38 s
                    the first time
+ci-21  4838470     nothing; the bench with its twelve runs and the proofs of every      7 min 38 s
+                   survivor of the five draws
 =====  ==========  =================================================================  ==============================
 
 The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of
