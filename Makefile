@@ -70,7 +70,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sum
 
 global: $(BUILD)/global.odb
 $(BUILD)/global.sum: $(BUILD)/scan.odb FORCE
-	$(call stamp,flow/global_place.tcl flow/placement.tcl flow/chains.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/scan.odb)
+	$(call stamp,flow/global_place.tcl flow/placement.tcl flow/chains.tcl flow/scan_procs.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc $(BUILD)/scan.odb)
 $(BUILD)/global.odb: $(BUILD)/global.sum
 	$(OPENROAD) flow/global_place.tcl 2>&1 | $(TIMESTAMP) | tee $(BUILD)/global.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -82,7 +82,7 @@ $(BUILD)/place.odb: $(BUILD)/place.sum
 
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/corners.tcl flow/clock_sinks.tcl constraints/func.sdc constraints/common.sdc $(VIEW_LIBS) $(BUILD)/place.odb)
+	$(call stamp,flow/cts.tcl flow/restitch.tcl flow/scan_procs.tcl flow/corners.tcl flow/clock_sinks.tcl constraints/func.sdc constraints/common.sdc $(VIEW_LIBS) $(BUILD)/place.odb)
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(OPENROAD) flow/cts.tcl 2>&1 | $(TIMESTAMP) | tee $(BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
 

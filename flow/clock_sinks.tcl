@@ -232,3 +232,43 @@ proc raise_late_sinks {block rounds} {
             [[[[$block findInst $name] findITerm A] getNet] getName]]
     }
 }
+
+# buffers of the trees by depth, level 1 on the ports' nets
+proc tree_buffers {block} {
+    set levels {}
+    foreach clock {clk ring_clk} {
+        set queue [list [list [[$block findBTerm $clock] getNet] 1]]
+        while {[llength $queue]} {
+            set queue [lassign $queue item]
+            lassign $item net level
+            foreach cell [tree_loads $net] {
+                if {[string match BUF* [[$cell getMaster] getName]]} {
+                    dict lappend levels $level $cell
+                }
+                lappend queue [list [[$cell getFirstOutput] getNet] [expr {$level + 1}]]
+            }
+        }
+    }
+    return $levels
+}
+
+# Each tree buffer, from the leaves up, takes the first master of the list whose net stays within the slew
+# bound at the slow corner, or the last one.
+proc size_tree {block masters slew_limit} {
+    set levels [tree_buffers $block]
+    set counts {}
+    foreach level [lsort -integer -decreasing [dict keys $levels]] {
+        foreach buffer [dict get $levels $level] {
+            set net [get_nets [[[$buffer findITerm Y] getNet] getName]]
+            foreach name $masters {
+                $buffer swapMaster [[ord::get_db] findMaster $name]
+                set slew [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
+                if {$slew <= $slew_limit} break
+            }
+            dict incr counts "$level [regsub {_ASAP7.*} $name {}]"
+        }
+    }
+    foreach key [lsort -dictionary [dict keys $counts]] {
+        puts [format "tree level %s: %d" $key [dict get $counts $key]]
+    }
+}

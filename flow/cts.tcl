@@ -54,6 +54,12 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
 # any register or macro clock pin still hangs above the leaves once the macros are on the tree.
 lower_sinks $block 30.0 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
+# tree buffers sized for their loads
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_slew [expr {[info exists ::env(TREE_SLEW)] ? $::env(TREE_SLEW) : 40.0}]
+size_tree $block [lmap size {4f 6f 8 10 12f 16f 24} {format BUFx%s_ASAP7_75t_SL $size}] $tree_slew
+
 # macro clock pins onto the tree
 # A macro clock pin loads 25 fF, as much as fifty flops, and slowed every flop on a leaf net it was hung on.
 # Each macro therefore gets a buffer of its own beside its pin, fed from the net above one of the four leaf
@@ -149,6 +155,10 @@ check_leaf_sinks $block
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# scan chains again, in the order of the tree
+source flow/restitch.tcl
 estimate_parasitics -placement
 
 # the tree and its gates must be in rows before timing repair sizes around them
