@@ -252,23 +252,27 @@ proc tree_buffers {block} {
     return $levels
 }
 
-# Each tree buffer, from the leaves up, takes the first master of the list whose net stays within the slew
-# bound at the slow corner, or the last one.
+# Each level of the trees, from the leaves up, takes the first master of the list under which all its nets stay
+# within the slew bound at the slow corner, or the last one. One master for a level keeps the builder's balance
+# between branches.
 proc size_tree {block masters slew_limit} {
     set levels [tree_buffers $block]
-    set counts {}
     foreach level [lsort -integer -decreasing [dict keys $levels]] {
-        foreach buffer [dict get $levels $level] {
-            set net [get_nets [[[$buffer findITerm Y] getNet] getName]]
-            foreach name $masters {
-                $buffer swapMaster [[ord::get_db] findMaster $name]
-                set slew [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net] {get_property $pin slew_max}]]
-                if {$slew <= $slew_limit} break
+        set buffers [dict get $levels $level]
+        set nets [lmap buffer $buffers {get_nets [[[$buffer findITerm Y] getNet] getName]}]
+        foreach name $masters {
+            set master [[ord::get_db] findMaster $name]
+            foreach buffer $buffers {
+                $buffer swapMaster $master
             }
-            dict incr counts "$level [regsub {_ASAP7.*} $name {}]"
+            set slew 0.0
+            foreach net $nets {
+                foreach pin [get_pins -of_objects $net] {
+                    set slew [expr {max($slew, [get_property $pin slew_max])}]
+                }
+            }
+            if {$slew <= $slew_limit} break
         }
-    }
-    foreach key [lsort -dictionary [dict keys $counts]] {
-        puts [format "tree level %s: %d" $key [dict get $counts $key]]
+        puts [format "tree level %d: %d buffers %s, slew up to %.1f ps" $level [llength $buffers] $name $slew]
     }
 }
