@@ -252,27 +252,42 @@ proc tree_buffers {block} {
     return $levels
 }
 
-# Each level of the trees, from the leaves up, takes the first master of the list under which all its nets stay
-# within the slew bound at the slow corner, or the last one. One master for a level keeps the builder's balance
-# between branches.
+# Each level of the trees, from the leaves up, takes the first master of the list under which its nets stay
+# within the slew bound at the slow corner. A net that even the last master leaves over the bound keeps the
+# last master, and does not decide the level. One master for a level keeps the builder's balance between
+# branches.
+proc net_slew {net} {
+    set slew 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+
 proc size_tree {block masters slew_limit} {
     set levels [tree_buffers $block]
+    set largest [[ord::get_db] findMaster [lindex $masters end]]
     foreach level [lsort -integer -decreasing [dict keys $levels]] {
-        set buffers [dict get $levels $level]
-        set nets [lmap buffer $buffers {get_nets [[[$buffer findITerm Y] getNet] getName]}]
+        set sized {}
+        set kept 0
+        foreach buffer [dict get $levels $level] {
+            $buffer swapMaster $largest
+            set net [get_nets [[[$buffer findITerm Y] getNet] getName]]
+            if {[net_slew $net] <= $slew_limit} {
+                lappend sized [list $buffer $net]
+            } else {
+                incr kept
+            }
+        }
         foreach name $masters {
             set master [[ord::get_db] findMaster $name]
-            foreach buffer $buffers {
-                $buffer swapMaster $master
+            foreach pair $sized {
+                [lindex $pair 0] swapMaster $master
             }
-            set slew 0.0
-            foreach net $nets {
-                foreach pin [get_pins -of_objects $net] {
-                    set slew [expr {max($slew, [get_property $pin slew_max])}]
-                }
-            }
+            set slew [tcl::mathfunc::max 0.0 {*}[lmap pair $sized {net_slew [lindex $pair 1]}]]
             if {$slew <= $slew_limit} break
         }
-        puts [format "tree level %d: %d buffers %s, slew up to %.1f ps" $level [llength $buffers] $name $slew]
+        puts [format "tree level %d: %d buffers %s, slew up to %.1f ps, %d over the bound kept at %s" $level \
+            [llength $sized] [regsub {_ASAP7.*} $name {}] $slew $kept [regsub {_ASAP7.*} [$largest getName] {}]]
     }
 }
