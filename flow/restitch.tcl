@@ -50,18 +50,16 @@ proc tree_order {net latencies} {
     return $ordered
 }
 
-# The earliest flop of a chain leads it, so that its scan input holds with the least delay at the port.
-# The hop from it into the latest flops of the chain takes the delay inside the block instead.
-proc lead_with_earliest {chain latencies} {
-    set best -1
-    for {set index 0} {$index < [llength $chain]} {incr index} {
-        set name [[lindex $chain $index] getName]
+# The earliest flops of the whole tree lead the chains, so that the scan inputs hold at the ports without
+# delay. Each chain's first hop, from its leader into later flops, takes the delay inside the block instead.
+proc leaders {chain latencies count} {
+    set candidates {}
+    foreach inst $chain {
+        set name [$inst getName]
         if {[string match *first_stage* $name] || [string match *sync_out* $name]} continue
-        if {$best < 0 || [dict get $latencies $name] < [dict get $latencies [[lindex $chain $best] getName]]} {
-            set best $index
-        }
+        lappend candidates [list $inst [dict get $latencies $name]]
     }
-    return [linsert [lreplace $chain $best $best] 0 [lindex $chain $best]]
+    return [lmap pair [lrange [lsort -real -index 1 $candidates] 0 [expr {$count - 1}]] {lindex $pair 0}]
 }
 
 # old chains off
@@ -138,6 +136,8 @@ set ordered [pair_synchronizers [tree_order [[$block findBTerm clk] getNet] $lat
 if {[llength $ordered] != [dict size $latencies]} {
     error "the tree walk reached [llength $ordered] of [dict size $latencies] flops on clk"
 }
+set heads [leaders $ordered $latencies $core_chains]
+set ordered [lmap inst $ordered {if {$inst in $heads} continue; set inst}]
 set size [expr {double([llength $ordered]) / $core_chains}]
 set start 0
 set parts {}
@@ -146,33 +146,36 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     if {[string match *first_stage* [[lindex $ordered $end] getName]]} {
         incr end
     }
-    lappend parts [lead_with_earliest [lrange $ordered $start $end] $latencies]
+    lappend parts [lrange $ordered $start $end]
     set start [expr {$end + 1}]
 }
 
-# Chains go to the ports nearest their first flops, both taken from west to east.
+# Leaders, chains and ports are matched from west to east.
 proc x_of {object} {
     return [lindex [$object getLocation] 0]
 }
-set by_x [lsort -integer -command {apply {{a b} {expr {[x_of [lindex $a 1]] - [x_of [lindex $b 1]]}}}} \
-    [lmap part $parts {list $part [lindex $part 0]}]]
+proc centre_x {insts} {
+    return [expr {[tcl::mathop::+ {*}[lmap inst $insts {x_of $inst}]] / [llength $insts]}]
+}
+set heads [lsort -integer -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} $heads]
+set parts [lsort -command {apply {{a b} {expr {[centre_x $a] < [centre_x $b] ? -1 : 1}}}} $parts]
 set ports {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set pins [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-    lappend ports [list $chain [$pins xMin]]
+    lappend ports [list $chain [[[$block findBTerm "scan_in\[$chain\]"] getBBox] xMin]]
 }
 set ports [lsort -integer -index 1 $ports]
-foreach pair $by_x port $ports {
+foreach head $heads part $parts port $ports {
     set chain [lindex $port 0]
-    set members [lindex $pair 0]
+    set members [linsert $part 0 $head]
     link $block $members "scan_in\[$chain\]" "scan_out\[$chain\]"
-    puts [format "scan: chain %d, %d flops, first %s at %.1f ps" $chain [llength $members] \
-        [[lindex $members 0] getName] [dict get $latencies [[lindex $members 0] getName]]]
+    puts [format "scan: chain %d, %d flops, first %s at %.1f ps" $chain [llength $members] [$head getName] \
+        [dict get $latencies [$head getName]]]
 }
 
 # ring chain
 set ring_latencies [leaf_latencies $block ring_clk]
 set ring_chain [pair_synchronizers [tree_order [[$block findBTerm ring_clk] getNet] $ring_latencies]]
-set ring_chain [lead_with_earliest $ring_chain $ring_latencies]
+set head [leaders $ring_chain $ring_latencies 1]
+set ring_chain [linsert [lsearch -all -inline -not -exact $ring_chain $head] 0 $head]
 link $block $ring_chain ring_scan_in ring_scan_out
 puts "scan: ring chain, [llength $ring_chain] flops"
