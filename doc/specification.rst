@@ -377,8 +377,26 @@ in progress, by a valid stage or a pending or parked write in its own pipeline, 
 an engine clears its training input and its slots, so its pipeline drains before its gate closes.
 
 Every flip-flop is on a scan chain. The flow swaps flip-flops for ``SDFH`` cells and stitches eight core chains of about
-equal length on ``clk`` by placement, and one chain on ``ring_clk``. No chain ends on the first stage of a synchronizer.
-The scan ports are in the RTL with their outputs tied low until the chains are stitched.
+equal length on ``clk``, and one chain on ``ring_clk``. No chain ends on the first stage of a synchronizer, and a first
+stage is always followed by its own second stage. The scan ports are in the RTL with their outputs tied low until the
+chains are stitched.
+
+The chains are stitched twice. After global placement they follow the placement in serpentine bands, so that placement
+repair sees the scan nets. Once the clock tree is built, and before any hold repair, they are stitched again in the
+order of the tree. A walk down from each clock pin takes the branches below each net latest first, by the mean
+fast-corner latency of their flops, and the flops of a leaf latest first. A hop inside a leaf then has almost no skew,
+and a hop between branches mostly goes from a later clock to an earlier one, which adds to its hold slack. Hold at a
+scan hop binds at FF, where the clock-to-output of an ``SDFH`` is only a little longer than its scan-in hold time, so
+any skew against the hop needs a delay cell.
+
+The walk is cut into eight parts of equal length. Each chain is led by one of the eight earliest flops of the tree,
+synchronizer stages excepted, so that a scan input holds at its port without delay under the hand-off budget, which
+counts from a register near the mean latency. The one hop from the leader into the later flops of its chain takes
+whatever delay it needs inside the block, where it is timed against the tree alone. Leaders, chains and ports are
+matched from west to east. The walk passes through each clock gate's subtree in one piece, so a chain changes gate
+domain only a few times. Those hops are ordered like the others, and take a hold buffer where the skew needs one.
+Lock-up latches are not used. Shift runs on the same tree at 10 ns, so no hop crosses more than the tree's skew, which
+a buffer covers.
 
 Floorplan
 ---------
@@ -413,6 +431,17 @@ at 10 ns with ``scan_en`` high. The memory team quotes an internal clock inserti
 and 20 ps for every other macro. Each macro's timing view carries it, and the tree balances flop clock pins and macro clock
 pins as one set of sinks, so a history macro's pin is clocked about 40 ps before the flops. The targets are a skew of at
 most 80 ps and an insertion delay of at most 350 ps, macro pins with their internal insertion included.
+
+The tree builder balances the tree with ``BUFx24``, ``BUFx16f`` and ``BUFx12f`` in SLVT. The flow then sizes it by
+level, from the leaves up. Each level takes the smallest of ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx10``, ``BUFx12f``,
+``BUFx16f`` and ``BUFx24`` under which all its nets keep a slew of at most 30 ps at SS on placement estimates, half the
+limit at the sinks. A net that even ``BUFx24`` leaves over the bound keeps ``BUFx24`` and does not decide its level.
+Levels are counted from the clock pin, and one master for a whole level keeps the builder's balance between branches.
+A leaf buffer drives about 12 flops within 30 um, about 10 fF, for which ``BUFx24`` was several times too strong, and
+its internal power was most of the clock network's. A smaller leaf buffer also loads the level above with 1.2 fF in
+place of 2.35 fF, so that level gets faster, which pays for the slower leaf stage. Insertion and skew are measured after
+sizing on placement estimates and on global routes, and must stay within 350 ps and 80 ps. The clock gates (``ICGx4``)
+and the buffers that feed the macro pins and the lone registers (``BUFx12f``) are not sized.
 
 At the fast corner the early branch's buffers shrink while the quoted insertion does not, so hold binds at the macro
 inputs, and room is left beside the pins for hold buffers. Hold buffers stay under 10% of cell area.

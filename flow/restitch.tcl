@@ -62,6 +62,10 @@ proc leaders {chain latencies count} {
     return [lmap pair [lrange [lsort -real -index 1 $candidates] 0 [expr {$count - 1}]] {lindex $pair 0}]
 }
 
+# latencies, read before the old chains come off
+set latencies [leaf_latencies $block clk]
+set ring_latencies [leaf_latencies $block ring_clk]
+
 # old chains off
 set old_nets {}
 foreach inst [$block getInsts] {
@@ -131,7 +135,6 @@ proc link {block chain scan_in scan_out} {
 }
 
 # core chains
-set latencies [leaf_latencies $block clk]
 set ordered [pair_synchronizers [tree_order [[$block findBTerm clk] getNet] $latencies]]
 if {[llength $ordered] != [dict size $latencies]} {
     error "the tree walk reached [llength $ordered] of [dict size $latencies] flops on clk"
@@ -173,7 +176,6 @@ foreach head $heads part $parts port $ports {
 }
 
 # ring chain
-set ring_latencies [leaf_latencies $block ring_clk]
 set ring_chain [pair_synchronizers [tree_order [[$block findBTerm ring_clk] getNet] $ring_latencies]]
 set head [leaders $ring_chain $ring_latencies 1]
 set ring_chain [linsert [lsearch -all -inline -not -exact $ring_chain $head] 0 $head]
