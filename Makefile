@@ -291,18 +291,27 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/prefetch_coordinator.toml
 
-.PHONY: bench ci
+.PHONY: bench ci counters-guard-bad
 
 # the sources alone: lock, design description, testbench, coverage and mutants
 BENCH_JOBS ?= $(NUM_CORES)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# The counters run must stop when its reads of the spatial ISSUED counter miss 0000ffff or 00010000.
+# tests/cases/counters_past_carry.py runs it on a bench copy whose bulk phase ends past the carry.
+BENCH_CASES := build/bench_cases
+counters-guard-bad:
+	@mkdir -p $(BENCH_CASES)
+	! python3 tests/cases/counters_past_carry.py --out $(BENCH_CASES)/counters_past_carry --jobs $(NUM_CORES) \
+	    > $(BENCH_CASES)/counters_past_carry.log 2>&1
+	grep "^BENCH FAIL counters: ISSUED\[2\] read from .* without both 0000ffff and 00010000" $(BENCH_CASES)/counters_past_carry.log
+
 # The whole level from the sources to GDS, the whole sign-off in both modes, and the project's own checks
 # on the final layout. Every check runs even when an earlier one fails.
 OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad \
               channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad detail-gate-bad \
-              reroute-bad eco-buffer-bad eco-buffer-moved-bad
+              reroute-bad eco-buffer-bad eco-buffer-moved-bad counters-guard-bad
 .PHONY: signoff own-checks
 own-checks: $(OWN_CHECKS)
 # Bad cases that fail because no input is known to reach their rule. They run in every sign-off run and are

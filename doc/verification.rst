@@ -106,6 +106,14 @@ not hold and requires it to stop and say so. The other two stops have not been s
 The floorplan check also holds each index macro 0.5 to 2 um above its history macro. On the routed database of
 route-1, whose stacked macros stand 8 nm apart, that rule fails, as it should.
 
+The counters run stops unless its reads of the spatial engine's ``ISSUED`` include 0000_ffff and 0001_0000.
+``make counters-guard-bad`` runs it on a copy of the testbench whose bulk phase lasts until 65,536 requests are taken
+in place of 65,520, and requires that guard's message. The requests still in flight take the counter to 0001_000a
+before its only read. The case builds the bench with Verilator itself, at -O0 and with a latch model of the clock-gate
+cell, in about 30 s. The unaltered copy, built the same way, passes with twelve reads from 0000_fffa to 0001_0002.
+Bulk limits of 65,520 to 65,525 move the first read from 0000_fffa to 0000_ffff, and in each of them the lone records
+then step by one across the carry and the run passes, so no input is known in which a step of two skips 0000_ffff.
+
 Repair stage guards
 ~~~~~~~~~~~~~~~~~~~
 

@@ -69,7 +69,7 @@ gatesim`, 24 of 24).
 | hold margin at FF | +2.3 ps at FF (release-2): met, with little margin. The hold-buffer stage mends what stays under 0 ps after the threshold swaps, and did so on route-11 (eco-trial-2); it adds no margin where the swaps reach 0 |
 | scan inputs' hold in the views | in the view check of route-13's hand-off views, `scan_en` and `scan_in` have -1.83 ps of hold at FF under the hand-off constraints' budget, flat and model alike (route-10's views: +13.40 ps). Sign-off's hold is met (+2.3 ps). The integration notes state the arrival that the level above must keep; the budget itself was not changed |
 | hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. In `make own-checks`, `eco-buffer-bad` (an endpoint the database does not hold) and `eco-buffer-moved-bad` (a tap cell left SUGGESTED, which legalization moves) each stop the apply step with their own error on route-13. The cell-count rule has never been seen to fail. Its case, `eco-buffer-count-bad`, stops on RSZ-3017 before the rule, because no input is known that makes insert_buffer add other than one cell. It is a listed miss, which every `make signoff` runs and reports without letting it decide the run |
-| counters run's guard | the counters run fails unless its reads of `ISSUED` include 0000_ffff and 0001_0000; that guard has not been seen to fail on a bad input. The run adds 67,433 cycles, so the twelve runs now take 210,707 cycles and every gate-level repeat about half as long again as in release-2's sign-off |
+| counters run's guard | the counters run fails unless its reads of `ISSUED` include 0000_ffff and 0001_0000. `make counters-guard-bad` (in `make own-checks`) runs it on a testbench copy whose first read falls past the carry, and the guard stops it. No input is known in which a step of two requests skips 0000_ffff, the case that the guard's comment names. The run adds 67,433 cycles, so the twelve runs now take 210,707 cycles and every gate-level repeat about half as long again as in release-2's sign-off |
 | DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-2's GDS with 0 markers, and the windows that no draw took are not checked |
 | hold repair time at global route | 27.6 minutes on one thread in release-2 (3,411 endpoints, 3,547 buffers). A tree-stage hold margin of 15 ps cut route-8's 57 minutes to 8 but doubled the hold buffers (hold-trial-1), and was not taken |
 | CI time | met: 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
