@@ -32,7 +32,7 @@ define stamp
 endef
 
 .PHONY: views synth floorplan pdn scan global place cts route global-repair detail detail-gate-bad eco reroute reroute-bad eco-buffer eco-buffer-bad eco-buffer-moved-bad eco-buffer-count-bad final ci-flow check-floorplan check-floorplan-bad clock-report \
-        clock-report-route clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad channel-cells channel-cells-bad early FORCE
+        clock-report-route clock-report-final clock-report-bad clock-report-hold-bad clock-leaves-bad vt-mix vt-mix-bad channel-cells channel-cells-bad early FORCE
 .DELETE_ON_ERROR:
 
 views: $(BUILD)/views.sum
@@ -214,6 +214,12 @@ clock-report-bad: $(BUILD)/cts.odb
 	! DATABASE=$(BUILD)/unclocked_history_bank.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/unclocked_history_bank.log 2>&1
 	grep -q "FAIL macro temporal/history/bank.* has no clock" $(BUILD)/unclocked_history_bank.log
 
+# The report must reject a layout with 3,000 more hold buffers, and count them.
+clock-report-hold-bad: $(BUILD)/cts.odb
+	DATABASE=$(BUILD)/cts.odb OUTPUT=$(BUILD)/extra_hold_buffers.odb $(OPENROAD) tests/cases/extra_hold_buffers.tcl
+	! DATABASE=$(BUILD)/extra_hold_buffers.odb $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/extra_hold_buffers.log 2>&1
+	grep -q "FAIL [0-9,]* hold buffers, over 2948" $(BUILD)/extra_hold_buffers.log
+
 # The tree stage's check must stop on a register that hangs above the leaves, and name it.
 clock-leaves-bad: $(BUILD)/cts.odb
 	! DATABASE=$(BUILD)/cts.odb $(OPENROAD) tests/cases/sink_above_leaves.tcl > $(BUILD)/sink_above_leaves.log 2>&1
@@ -223,7 +229,7 @@ clock-leaves-bad: $(BUILD)/cts.odb
 # the clock report and the GDS
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN ?= $(notdir $(BUILD))
-.PHONY: handoff check-views check-views-bad
+.PHONY: handoff check-views check-views-bad check-views-hold-bad
 handoff: $(HANDOFF)/SHA256SUMS
 $(HANDOFF)/SHA256SUMS: $(BUILD)/final.gds flow/handoff.tcl flow/read_corner.tcl scripts/abstract_lef.py scripts/clock_summary.py \
                        constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -252,6 +258,15 @@ check-views-bad: $(HANDOFF)/SHA256SUMS
 	! python3 scripts/check_views.py --build $(BUILD) --handoff $(HANDOFF) --work $(BUILD)/check_views \
 	    --lef $(BUILD)/check_views/keepout_obstruction.lef > $(BUILD)/check_views/keepout_obstruction.log 2>&1
 	grep "^FAIL .*obstruction on M3 .* reaches into the keep-out" $(BUILD)/check_views/keepout_obstruction.log
+
+# The check must reject views whose scan inputs arrive 200 ps early against the budget, and name the ports.
+check-views-hold-bad: $(HANDOFF)/SHA256SUMS
+	@mkdir -p $(BUILD)/check_views_hold_bad
+	{ cat constraints/func.sdc; echo 'set_input_delay {*}$$core_outside -min -200 [get_ports {scan_en scan_in*}]'; } \
+	    > $(BUILD)/check_views_hold_bad/early_scan.sdc
+	! python3 scripts/check_views.py --build $(BUILD) --handoff $(HANDOFF) --work $(BUILD)/check_views_hold_bad \
+	    --threads $(NUM_CORES) --sdc $(BUILD)/check_views_hold_bad/early_scan.sdc > $(BUILD)/check_views_hold_bad.log 2>&1
+	grep "^FAIL FF scan hold: .* ps in the flat run, under the hand-off budget" $(BUILD)/check_views_hold_bad.log
 
 # layout picture of the final database, cells coloured by unit
 PYTHON_EXE ?= python3
@@ -309,7 +324,7 @@ counters-guard-bad:
 
 # The whole level from the sources to GDS, the whole sign-off in both modes, and the project's own checks
 # on the final layout. Every check runs even when an earlier one fails.
-OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad clock-leaves-bad vt-mix vt-mix-bad \
+OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad clock-report-hold-bad clock-leaves-bad vt-mix vt-mix-bad \
               channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad detail-gate-bad \
               reroute-bad eco-buffer-bad eco-buffer-moved-bad counters-guard-bad
 .PHONY: signoff own-checks
@@ -325,7 +340,7 @@ signoff: final
 	$(MAKE) handoff; views=$$?; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/prefetch_coordinator; \
 	    status=$$?; $(MAKE) -k $(LISTED_MISSES) || echo "listed misses, failed as listed: $(LISTED_MISSES)"; \
-	    $(MAKE) -k own-checks check-views check-views-bad && [ $$views -eq 0 ] && exit $$status
+	    $(MAKE) -k own-checks check-views check-views-bad check-views-hold-bad && [ $$views -eq 0 ] && exit $$status
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 

@@ -233,29 +233,31 @@ proc raise_late_sinks {block rounds} {
     }
 }
 
-# buffers of the trees by depth, level 1 on the ports' nets
-proc tree_buffers {block} {
-    set levels {}
-    foreach clock {clk ring_clk} {
-        set queue [list [list [[$block findBTerm $clock] getNet] 1]]
-        while {[llength $queue]} {
-            set queue [lassign $queue item]
-            lassign $item net level
-            foreach cell [tree_loads $net] {
-                if {[string match BUF* [[$cell getMaster] getName]]} {
-                    dict lappend levels $level $cell
-                }
-                lappend queue [list [[$cell getFirstOutput] getNet] [expr {$level + 1}]]
+# buffers of the trees by height: 1 for a buffer that drives sinks alone, one more than its highest child else
+proc tree_heights {block} {
+    set heights {}
+    proc height_below {net heights_name} {
+        upvar $heights_name heights
+        set height 0
+        foreach cell [tree_loads $net] {
+            set below [height_below [[$cell getFirstOutput] getNet] heights]
+            if {[string match BUF* [[$cell getMaster] getName]]} {
+                dict lappend heights [expr {$below + 1}] $cell
             }
+            set height [expr {max($height, $below + 1)}]
         }
+        return $height
     }
-    return $levels
+    foreach clock {clk ring_clk} {
+        height_below [[$block findBTerm $clock] getNet] heights
+    }
+    return $heights
 }
 
-# Each level of the trees, from the leaves up, takes the first master of the list under which its nets stay
-# within the slew bound at the slow corner. A net that even the last master leaves over the bound keeps the
-# last master, and does not decide the level. One master for a level keeps the builder's balance between
-# branches.
+# The leaf buffers and the buffers that drive them are sized, each height to one master: the first of the list
+# under which its nets stay within the slew bound at the slow corner. A net that even the last master leaves
+# over the bound keeps that master, and does not decide its height. The buffers above, the delay buffers among
+# them, keep the builder's masters, and one master for each height keeps its balance between branches.
 proc net_slew {net} {
     set slew 0.0
     foreach pin [get_pins -of_objects $net] {
@@ -264,13 +266,13 @@ proc net_slew {net} {
     return $slew
 }
 
-proc size_tree {block masters slew_limit} {
-    set levels [tree_buffers $block]
+proc size_tree {block masters slew_limit sized_heights} {
+    set heights [tree_heights $block]
     set largest [[ord::get_db] findMaster [lindex $masters end]]
-    foreach level [lsort -integer -decreasing [dict keys $levels]] {
+    foreach height $sized_heights {
         set sized {}
         set kept 0
-        foreach buffer [dict get $levels $level] {
+        foreach buffer [dict get $heights $height] {
             $buffer swapMaster $largest
             set net [get_nets [[[$buffer findITerm Y] getNet] getName]]
             if {[net_slew $net] <= $slew_limit} {
@@ -287,7 +289,7 @@ proc size_tree {block masters slew_limit} {
             set slew [tcl::mathfunc::max 0.0 {*}[lmap pair $sized {net_slew [lindex $pair 1]}]]
             if {$slew <= $slew_limit} break
         }
-        puts [format "tree level %d: %d buffers %s, slew up to %.1f ps, %d over the bound kept at %s" $level \
+        puts [format "tree height %d: %d buffers %s, slew up to %.1f ps, %d over the bound kept at %s" $height \
             [llength $sized] [regsub {_ASAP7.*} $name {}] $slew $kept [regsub {_ASAP7.*} [$largest getName] {}]]
     }
 }

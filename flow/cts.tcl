@@ -57,8 +57,10 @@ lower_sinks $block 30.0 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 # tree buffers sized for their loads
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set tree_slew [expr {[info exists ::env(TREE_SLEW)] ? $::env(TREE_SLEW) : 40.0}]
-size_tree $block [lmap size {4f 6f 8 10 12f 16f 24} {format BUFx%s_ASAP7_75t_SL $size}] $tree_slew
+# The builder's BUFx24 leaves drive about 10 fF and took most of the clock network's power. The leaves and the
+# buffers above them are sized down to half the 60 ps sink slew limit. A smaller leaf also loads the net above
+# it with 1.2 fF in place of 2.35, which speeds that level.
+size_tree $block [lmap size {4f 6f 8 10 12f 16f 24} {format BUFx%s_ASAP7_75t_SL $size}] 30.0 {1 2}
 
 # macro clock pins onto the tree
 # A macro clock pin loads 25 fF, as much as fifty flops, and slowed every flop on a leaf net it was hung on.

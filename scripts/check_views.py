@@ -241,7 +241,8 @@ def check_abstract(path, rtl):
 
 
 def run_session(session, corner, args, work):
-    environment = dict(os.environ, SESSION=session, CORNER=corner, HANDOFF=args.handoff, WORK=str(work), BUILD=args.build)
+    environment = dict(os.environ, SESSION=session, CORNER=corner, HANDOFF=args.handoff, WORK=str(work), BUILD=args.build,
+                       SDC=args.sdc)
     log = work / f"{session}_{corner.lower()}.log"
     with open(log, "w") as output:
         status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
@@ -315,6 +316,7 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--lef", help="abstract to read in place of the hand-off's")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--sdc", default="constraints/func.sdc", help="constraints of the flat run")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     handoff = Path(args.handoff)
@@ -356,6 +358,9 @@ def main():
                     continue
                 difference = model_slack - flat_slack
                 print(f"{corner:6} {group:14} {check:5} {flat_slack:10.2f} {model_slack:10.2f} {difference:10.2f}")
+                for view, slack in (("flat", flat_slack), ("model", model_slack)):
+                    if slack < 0:
+                        fail(f"{corner} {group} {check}: {slack:.2f} ps in the {view} run, under the hand-off budget")
                 if abs(difference) > TOLERANCE_PS:
                     fail(f"{corner} {group} {check}: model {model_slack:.2f} ps against flat {flat_slack:.2f} ps, "
                          f"off by more than {TOLERANCE_PS} ps")

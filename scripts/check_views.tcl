@@ -47,7 +47,7 @@ switch $session {
         proc set_driving_cell {args} {}
         set ::clock_tree_built 1
         read_spef $handoff/$name.spef
-        read_sdc constraints/func.sdc
+        read_sdc $::env(SDC)
         read_spef $handoff/$name.spef
         write_sdc -no_timestamp $work/flat_$name.sdc
 

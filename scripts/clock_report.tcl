@@ -42,6 +42,8 @@ if {[info exists ::env(EXTRACTED)] && $::env(EXTRACTED)} {
 set skew_limit 80.0
 set insertion_limit 350.0
 set hold_limit 10.0
+# release 1.2 target: half of release 1.1's 5,896 hold buffers
+set hold_count_limit 2948
 set failures 0
 
 proc fail {message} {
@@ -141,6 +143,9 @@ set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "hold buffers: %d cells, %.1f um2 of %.1f um2 cell area (%.2f%%)" $hold_count $hold_area $cell_area $share]
 if {$share >= $hold_limit} {
     fail [format "hold buffers take %.2f%% of cell area, not under %.0f%%" $share $hold_limit]
+}
+if {$hold_count > $hold_count_limit} {
+    fail "$hold_count hold buffers, over $hold_count_limit"
 }
 
 if {$failures} {
