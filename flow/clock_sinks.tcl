@@ -254,10 +254,10 @@ proc tree_heights {block} {
     return $heights
 }
 
-# The leaf buffers and the buffers that drive them are sized, each height to one master: the first of the list
-# under which its nets stay within the slew bound at the slow corner. A net that even the last master leaves
-# over the bound keeps that master, and does not decide its height. The buffers above, the delay buffers among
-# them, keep the builder's masters, and one master for each height keeps its balance between branches.
+# The leaf buffers and the buffers that drive them are sized net by net, each to the first master of the list
+# under which its net stays within the slew bound at the slow corner, or to the last. Leaf nets carry about the
+# same load, so their delays stay close, and a master chosen for its slew evens out what spread there is. The
+# buffers above, the delay buffers among them, keep the builder's masters.
 proc net_slew {net} {
     set slew 0.0
     foreach pin [get_pins -of_objects $net] {
@@ -268,28 +268,16 @@ proc net_slew {net} {
 
 proc size_tree {block masters slew_limit sized_heights} {
     set heights [tree_heights $block]
-    set largest [[ord::get_db] findMaster [lindex $masters end]]
     foreach height $sized_heights {
-        set sized {}
-        set kept 0
+        set counts {}
         foreach buffer [dict get $heights $height] {
-            $buffer swapMaster $largest
             set net [get_nets [[[$buffer findITerm Y] getNet] getName]]
-            if {[net_slew $net] <= $slew_limit} {
-                lappend sized [list $buffer $net]
-            } else {
-                incr kept
+            foreach name $masters {
+                $buffer swapMaster [[ord::get_db] findMaster $name]
+                if {[net_slew $net] <= $slew_limit} break
             }
+            dict incr counts [regsub {_ASAP7.*} $name {}]
         }
-        foreach name $masters {
-            set master [[ord::get_db] findMaster $name]
-            foreach pair $sized {
-                [lindex $pair 0] swapMaster $master
-            }
-            set slew [tcl::mathfunc::max 0.0 {*}[lmap pair $sized {net_slew [lindex $pair 1]}]]
-            if {$slew <= $slew_limit} break
-        }
-        puts [format "tree height %d: %d buffers %s, slew up to %.1f ps, %d over the bound kept at %s" $height \
-            [llength $sized] [regsub {_ASAP7.*} $name {}] $slew $kept [regsub {_ASAP7.*} [$largest getName] {}]]
+        puts "tree height $height: [join [lmap {master count} $counts {format {%d %s} $count $master}] {, }]"
     }
 }

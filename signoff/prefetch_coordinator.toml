@@ -76,6 +76,19 @@ scheme = "qualified"
 from = ["ring.counters.snapshot_valid", "ring.counters.snapshot_count", "ring.counters.snapshot_status"]
 reason = "the core holds the snapshot still from its acknowledge until the next request, and the ring side takes it only on the synchronized acknowledge"
 
+# release 1.2 recovery targets, against release 1.1's 99.5 mW, 12.2 mW of clock network and +2.3 ps of hold
+[[goal]]
+figure = "power_mw"
+max = 97.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 9.2
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.00225
+
 # The release views: copies of the hand-off views of the release run (make release-views), each naming its
 # generator in its header
 [[rebuilt]]
