@@ -26,6 +26,7 @@ read_sdc constraints/func.sdc
 # the margins of the routing stage
 set setup_margin 40
 set hold_margin 15
+set scan_hold_margin 5
 set electrical_margin 20
 
 for {set round 1} {$round <= 4} {incr round} {
@@ -41,7 +42,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $setup_margin -max_utilization 80 -skip_buffer_removal
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+    repair_hold $hold_margin $scan_hold_margin
     global_route -start_incremental
     detailed_placement
     file delete $build/congestion.rpt

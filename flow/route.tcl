@@ -35,9 +35,10 @@ set_placement_padding -global -left 1 -right 1
 # Margins against the extracted routes. On route-1, repaired to margins of 0 and 5 ps here, sign-off read
 # setup 46 ps worse than the global routes (-61.0 against -15.2 ps at SS), hold 10 ps worse (-5.1 ps at FF)
 # and 126 pins up to 18% over the 320 ps slew limit (run signoff-1). Setup is repaired to 40 ps, hold to
-# 15 ps, and slew and capacitance to 20% inside their limits.
+# 15 ps, scan hops to 5 ps, and slew and capacitance to 20% inside their limits.
 set setup_margin 40
 set hold_margin 15
+set scan_hold_margin 5
 set electrical_margin 20
 
 estimate_parasitics -global_routing
@@ -50,7 +51,7 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -max_utilization 80 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+repair_hold $hold_margin $scan_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -63,7 +64,7 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -max_utilization 80 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+repair_hold $hold_margin $scan_hold_margin
 
 # On route-3, setup repair in the second round left 14 pins over the slew limit, worst 457 ps at
 # temporal/_1359_/A, whose AO21x1 drove bank_read_data[119] 56 um across the temporal macros without a

@@ -48,3 +48,14 @@ proc report_global_route {status_file overflow} {
     puts $status "period [get_property [get_clocks clk] period]"
     close $status
 }
+
+# Hold repair to two margins. Scan hops are short and local, so their hold on extracted routes follows the
+# global-route estimate, and they take the small margin. Every other endpoint takes the large one first, with
+# the scan-in pins set aside, and the second pass then mends only what lies under the small margin.
+proc repair_hold {margin scan_margin} {
+    set scan_pins [get_pins -hierarchical */SI]
+    set_false_path -hold -to $scan_pins
+    repair_timing -hold -hold_margin $margin -max_utilization 80
+    unset_path_exceptions -hold -to $scan_pins
+    repair_timing -hold -hold_margin $scan_margin -max_utilization 80
+}
