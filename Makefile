@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: views synth floorplan pdn scan global place cts route global-repair detail detail-gate-bad eco reroute reroute-bad eco-buffer eco-buffer-bad eco-buffer-moved-bad eco-buffer-count-bad final ci-flow check-floorplan check-floorplan-bad clock-report \
+.PHONY: check-floorplan-final views synth floorplan pdn scan global place cts route global-repair detail detail-gate-bad eco reroute reroute-bad eco-buffer eco-buffer-bad eco-buffer-moved-bad eco-buffer-count-bad final ci-flow check-floorplan check-floorplan-bad clock-report \
         clock-report-route clock-report-final clock-report-bad clock-report-hold-bad clock-leaves-bad vt-mix vt-mix-bad channel-cells channel-cells-bad early FORCE
 .DELETE_ON_ERROR:
 
@@ -196,6 +196,10 @@ PLACED_ODB ?= $(BUILD)/place.odb
 check-floorplan: $(PLACED_ODB)
 	DATABASE=$(PLACED_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
+# The chains are stitched again after the tree, so the final layout is checked as well.
+check-floorplan-final: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
 # The check must reject a database whose history bank was turned, and say why.
 check-floorplan-bad: $(PLACED_ODB)
 	DATABASE=$(PLACED_ODB) OUTPUT=$(BUILD)/turned_history_bank.odb $(OPENROAD) tests/cases/turned_history_bank.tcl
@@ -324,7 +328,7 @@ counters-guard-bad:
 
 # The whole level from the sources to GDS, the whole sign-off in both modes, and the project's own checks
 # on the final layout. Every check runs even when an earlier one fails.
-OWN_CHECKS := check-floorplan check-floorplan-bad clock-report-final clock-report-bad clock-report-hold-bad clock-leaves-bad vt-mix vt-mix-bad \
+OWN_CHECKS := check-floorplan check-floorplan-final check-floorplan-bad clock-report-final clock-report-bad clock-report-hold-bad clock-leaves-bad vt-mix vt-mix-bad \
               channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad detail-gate-bad \
               reroute-bad eco-buffer-bad eco-buffer-moved-bad counters-guard-bad
 .PHONY: signoff own-checks

@@ -130,3 +130,81 @@ Second review
        sampled sets come from the slice's own set index.
      - every run: the request checker fails any request outside the run's slice, and the ``random`` run plays a second
        slice; ``tables``: a unit-stride run stops at line 63 of its page
+
+Scan and clock review
+---------------------
+
+The scan and clock plan of release 1.2 (the Clock gating and scan and Clocking sections) was reviewed once, against the
+requirements and that plan alone, before the flow was changed for release 1.2. Findings that the plan answers without
+a change name the part that answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Every macro pin is clocked before the flops by its quoted insertion, so at FF an address bit launched from an
+       ``SDFH`` misses the macro's 50 ps hold, and about 1,500 macro inputs need delay cells that also slow the history
+       address paths at SS.
+     - serious
+     - Not changed in release 1.2. The macro hook-up already aims each macro's internal clock at the middle of the
+       flops' range, and the Floorplan section leaves room for these buffers. They are counted under function in the
+       census of hold buffers by cause.
+     - hold-buffer census and sign-off setup at SS in release-3
+   * - C2
+     - The filter's clock gate is enabled from the pick of the same cycle, so the gate's earlier clock costs the pick and
+       update loop 60 to 90 ps at SS.
+     - serious
+     - Not changed: the RTL is frozen. Setup at SS is met with the gate as it is.
+     - sign-off setup at SS in release-3
+   * - C3
+     - A chain ends on the earliest flop of its part, so its scan output changes before the register that the hand-off
+       budget counts from, and an integrator's receiver may miss hold.
+     - serious
+     - The view check now fails any port group, the scan outputs among them, whose hold under the hand-off budget is
+       negative at either corner (bad case ``check-views-hold-bad``). The scan outputs held with 51.7 ps at FF in
+       release-2.
+     - view check in release-3
+   * - C4
+     - The walk takes branches latest first, so each subtree boundary still climbs, and a chain's first hop, from its
+       leader into the latest flops, climbs by most of the skew.
+     - minor
+     - Accepted. Those hops take hold buffers, and scan-in pins are repaired to a margin of 5 ps at global route in
+       place of 15 ps, since a scan hop is short and local.
+     - census of scan hops by kind, release-3
+   * - C5
+     - Sizing by depth from the clock pin mixes leaf nets with upper nets of shorter branches, and the delay buffers of
+       the ungated branch are resized with them, so branches shift against each other and skew can pass 80 ps.
+     - serious
+     - Sizing counts height from the sinks. The leaf buffers and their drivers are sized net by net, and every buffer
+       above them, the delay buffers among them, keeps the builder's master. Sized by depth, a macro path lost 41 ps of
+       setup after the tree (trial t4); sized by height, the flops' late latencies at SS spread over 49 ps against
+       release-2's 59 (trial t8).
+     - own clock report on extracted routes at SS and FF, release-3
+   * - C6
+     - The two stages of a synchronizer can hang under different leaves, and hold repair then puts delay cells inside
+       the synchronizer.
+     - minor
+     - Not changed. The scan hop between the stages runs from the first stage's output to the second stage's scan
+       input and leaves the functional path between them alone. The sign-off crossing check judges the synchronizers.
+     - sign-off crossings in release-3
+   * - C7
+     - An asynchronous reset would clear the chains during shift, and ``SDFH`` has no reset pin.
+     - minor
+     - Answered by the Reset section: every reset is synchronized and synchronous at the flops. The scan stage stops on
+       any register that it cannot swap for an ``SDFH``.
+     - scan stage and own floorplan and scan check in release-3
+   * - C8
+     - The ring chain's shift clock and its hold at the ports are not given.
+     - minor
+     - Both clock pins run at 10 ns in shift, and the ring chain is led by the earliest flop of the ring tree like the
+       core chains.
+     - scan shift simulation and shift-mode sign-off in release-3
+
+The review also noted that the plan did not state the clock layers or the keep-out. The Clocking section now gives
+them.

@@ -432,16 +432,18 @@ and 20 ps for every other macro. Each macro's timing view carries it, and the tr
 pins as one set of sinks, so a history macro's pin is clocked about 40 ps before the flops. The targets are a skew of at
 most 80 ps and an insertion delay of at most 350 ps, macro pins with their internal insertion included.
 
-The tree builder balances the tree with ``BUFx24``, ``BUFx16f`` and ``BUFx12f`` in SLVT. The flow then sizes it by
-level, from the leaves up. Each level takes the smallest of ``BUFx4f``, ``BUFx6f``, ``BUFx8``, ``BUFx10``, ``BUFx12f``,
-``BUFx16f`` and ``BUFx24`` under which all its nets keep a slew of at most 30 ps at SS on placement estimates, half the
-limit at the sinks. A net that even ``BUFx24`` leaves over the bound keeps ``BUFx24`` and does not decide its level.
-Levels are counted from the clock pin, and one master for a whole level keeps the builder's balance between branches.
-A leaf buffer drives about 12 flops within 30 um, about 10 fF, for which ``BUFx24`` was several times too strong, and
-its internal power was most of the clock network's. A smaller leaf buffer also loads the level above with 1.2 fF in
-place of 2.35 fF, so that level gets faster, which pays for the slower leaf stage. Insertion and skew are measured after
-sizing on placement estimates and on global routes, and must stay within 350 ps and 80 ps. The clock gates (``ICGx4``)
-and the buffers that feed the macro pins and the lone registers (``BUFx12f``) are not sized.
+The tree builder balances the tree with ``BUFx24``, ``BUFx16f`` and ``BUFx12f`` in SLVT. The flow then sizes the leaf
+buffers, and the buffers that drive only leaf buffers, net by net. Each takes the smallest of ``BUFx4f``, ``BUFx6f``,
+``BUFx8``, ``BUFx10``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` under which its net keeps a slew of at most 30 ps at SS
+on placement estimates, half the limit at the sinks. Leaf nets carry about the same load, so a master chosen for its
+slew keeps their delays close. Every buffer above them, the builder's delay buffers among them, keeps its master, so
+the balance between branches stays the builder's. A leaf buffer drives about 12 flops within 30 um, about 10 fF, for
+which ``BUFx24`` was several times too strong, and the leaf buffers' internal power was most of the clock network's. A
+``BUFx4f`` also loads the net above it with 1.0 fF in place of 2.35 fF, so that level gets faster, which pays for the
+slower leaf stage. Insertion and skew are measured after sizing on placement estimates,
+and on the extracted routes at SS and FF, and must stay within 350 ps and 80 ps. The clock gates (``ICGx4``)
+and the buffers that feed the macro pins and the lone registers (``BUFx12f``) are not sized. The tree's nets above the
+leaves route on M6 and M7, and the leaf nets as signals. The builder keeps its buffers out of the north-east keep-out.
 
 At the fast corner the early branch's buffers shrink while the quoted insertion does not, so hold binds at the macro
 inputs, and room is left beside the pins for hold buffers. Hold buffers stay under 10% of cell area.
