@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: check-floorplan-final views synth floorplan pdn scan global place cts route global-repair detail detail-gate-bad eco reroute reroute-bad eco-buffer eco-buffer-bad eco-buffer-moved-bad eco-buffer-count-bad final ci-flow check-floorplan check-floorplan-bad clock-report \
+.PHONY: check-floorplan-final clock-census views synth floorplan pdn scan global place cts route global-repair detail detail-gate-bad eco reroute reroute-bad eco-buffer eco-buffer-bad eco-buffer-moved-bad eco-buffer-count-bad final ci-flow check-floorplan check-floorplan-bad clock-report \
         clock-report-route clock-report-final clock-report-bad clock-report-hold-bad clock-leaves-bad vt-mix vt-mix-bad channel-cells channel-cells-bad early FORCE
 .DELETE_ON_ERROR:
 
@@ -281,6 +281,13 @@ picture: $(BUILD)/final.odb
 
 clock-report-final: $(BUILD)/final.odb
 	DATABASE=$(BUILD)/final.odb EXTRACTED=1 $(OPENROAD) scripts/clock_report.tcl
+
+# tree cells by level and master, hold buffers by the pins they serve, scan hops, and the clock network's power
+# split on the last sign-off run's workload power
+clock-census: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb OUTPUT=$(BUILD)/census $(OPENROAD) scripts/clock_census.tcl
+	python3 scripts/clock_power.py $(BUILD)/census_cells.tsv build/signoff/prefetch_coordinator/power/instances.tsv \
+	    > $(BUILD)/clock_power.txt
 
 vt-mix: $(BUILD)/final.odb
 	DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/vt_mix.tcl
