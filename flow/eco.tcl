@@ -15,7 +15,9 @@ foreach inst [$block getInsts] {
 # crashed).
 global_route -start_incremental
 set setup_margin 5
-set hold_margin 2
+# Release 1.2 keeps hold at FF at least at release 1.1's +2.3 ps. Release-3 left a macro write-data input at +2.0 ps
+# under the old margin of 2 ps, so hold is swapped to 4 ps.
+set hold_margin 4
 
 proc master_of {inst} {
     return [[[sta::sta_to_db_inst $inst] getMaster] getName]
