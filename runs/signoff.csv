@@ -2,16 +2,16 @@ name,figure,value
 prefetch_coordinator,bench_cycles,5748
 prefetch_coordinator,bench_issue_rate_pct,100
 prefetch_coordinator,bench_latency_cycles,8
-prefetch_coordinator,cell_area_um2,8553.43
+prefetch_coordinator,cell_area_um2,8093.24
 prefetch_coordinator,core_area_um2,56804.3
 prefetch_coordinator,die_area_um2,58890.8
 prefetch_coordinator,excepted_endpoints,1492
 prefetch_coordinator,exceptions,9
-prefetch_coordinator,hold_slack_ns,0.002288
+prefetch_coordinator,hold_slack_ns,0.002048
 prefetch_coordinator,max_delays_ns,15.111
 prefetch_coordinator,period_ns,1.111
-prefetch_coordinator,power_mw,99.5192
-prefetch_coordinator,setup_slack_ns,0.020901
+prefetch_coordinator,power_mw,92.2828
+prefetch_coordinator,setup_slack_ns,0.016422
 prefetch_coordinator,synth_cells,55641
 prefetch_coordinator,timed_endpoints,33180
-prefetch_coordinator,wire_length_um,521965
+prefetch_coordinator,wire_length_um,527195
