@@ -135,6 +135,18 @@ drc-4       sign-off   ``--only drc --seed     n/a       n/a       n/a       n/a
             DRC        4`` on release-2                                                      other windows
 drc-5       sign-off   ``--only drc --seed     n/a       n/a       n/a       n/a       n/a   0 judged markers in 125
             DRC        5`` on release-2                                                      other windows
+t1 to t9    clock      tree sizing and the     -9.8      n/a       met       0         n/a   see tree_trials.rst
+            tree       chains again after                                                    (t8: latency 349.8 to
+                       the tree, on release-2's                                              398.9 ps at SS, 1,143
+                       placement                                                             hold buffers)
+release-3   release    ``make release`` on     +16.4     0         +2.0 ps   n/a       0     signoff-13: goals failed,
+            run        4174ccb, empty build                                                  hold +2.0 ps against +2.3;
+                                                                                             2,492 hold buffers, clock
+                                                                                             power 5.1 mW
+release-3   repair     hold margin 4 ps        +16.4     0         +4.4 ps   n/a       0     signoff-14: SIGNOFF PASS
+                                                                                             under the release bars
+            stage      (6f518fa), from the
+                       repair stage on
 ==========  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
@@ -155,7 +167,8 @@ Records: ``placement.rst``, ``clock_tree.rst``, ``bench.rst``, ``route.rst``, ``
 gr-trial-2, place-trial-1 to -4), ``route8.rst`` (strip trials, ci-split, route-8, tree trials, hold-trial-1,
 signoff-7 and own-checks-3), ``route9.rst`` (eco-trial-1, tree-trial-1, route-9, signoff-8), ``route10.rst``
 (root-trial-1, route-10, signoff-9, route-11, eco-trial-2 and release-1), ``route12.rst`` (route-12, route-13,
-signoff-10, signoff-11 and signoff-12) and ``release2.rst`` (release-2, drc-4 and drc-5). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+signoff-10, signoff-11 and signoff-12) and ``release2.rst`` (release-2, drc-4 and drc-5), ``tree_trials.rst`` (t1 to t9) and ``release3.rst`` (release-3,
+signoff-13 and signoff-14). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
 placement trials on its scan database, beside route-6.
 
 Continuous integration
@@ -189,6 +202,7 @@ ci-19  5cdfef1     nothing; every mutant proof and its wrong-design check in CI 
                    the first time
 ci-21  4838470     nothing; the bench with its twelve runs and the proofs of every      7 min 38 s
                    survivor of the five draws
+ci-22  efa36ef     release-3's global route and hold repair (one to eight threads)     9 min 58 s
 =====  ==========  =================================================================  ==============================
 
 The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of

@@ -7,42 +7,48 @@ issues at most one prefetch request per cycle to the miss queue, throttled by de
 backpressure. It is one flat ASAP7 block at 900 MHz with 18 SRAM macros, taken from SystemVerilog through
 OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
-<img src="runs/route_13.png" width="300" alt="routed block: SRAM macros in grey, cells coloured by unit, north-east keep-out in red">
+<img src="runs/release_3.png" width="300" alt="routed block: SRAM macros in grey, cells coloured by unit, north-east keep-out in red">
 
-The picture is the routed block of run route-13, whose placement is route-10's: history and index macros in the east band with
+The picture is the routed block of run release-3 (release 1.2), whose macro placement is route-10's: history and index macros in the east band with
 the temporal logic (red) in their channels, stride banks north-west, spatial banks south-west, shadow-tag macros
 beside the arbiter (blue), and the north-east keep-out in red. Stacked macros stand 1 um apart.
 
 ## Status
 
-Release 1.1 is run release-2: `make release` in a clean clone of e84a845 (tag `v1.1`) with an empty build folder. It
-built route-13's layout again from the sources, 1 h 34 min to the GDS, and ended in **SIGNOFF PASS** under the release
-bars in function and scan shift at SS, TT and FF, with `signoff/pending` empty. The project's own checks pass on it:
-floorplan and scan, the clock report (insertion 326.8 ps at SS against 350, skew 52.6 ps against 80), hold-buffer
-area, Vt mix, cells in the temporal channels, scan shift through every chain, the four-state reset simulation, the
-repair stages' guards with their bad-input cases, and the view check (runs/release2.rst). The views in `release/`
-are release-2's, and equal route-13's byte for byte.
+Release 1.2 is run release-3: `make release` in a clean clone of 4174ccb with an empty build folder, then the
+repair stage again with a hold margin of 4 ps (6f518fa) on the same build, and sign-off under the release bars (run
+signoff-14) on 1d28cc5 (tag `v1.2`), which ended in **SIGNOFF PASS** with 30 checks passed and `signoff/pending`
+empty. The clock trees are sized net by net at their leaves and the
+scan chains are stitched again in the tree's order, without a change to the RTL (frozen at 118dced) or the locked
+testbench. Against release 1.1, hold buffers fell from 5,896 to 2,492, the clock network's workload power from 12.2
+to 5.1 mW and the workload's from 99.5 to 92.3 mW (runs/release3.rst). The project's own checks pass on it:
+floorplan and scan on the placed and on the final layout, the clock report (insertion 317.9 ps at SS against 350,
+skew 44.9 ps against 80, hold buffers against 2,948), Vt mix, cells in the temporal channels, scan shift through
+every chain, the four-state reset simulation, the repair stages' guards, the counters run's guard, and the view
+check, whose scan inputs now hold by +38.92 ps at FF under the hand-off budget.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.111 ns, met at SS, TT, FF | +20.9 ps at SS, +176.3 ps at TT, +232.3 ps at FF, extracted | release-2 |
-| hold | met at SS, TT, FF | +33.6 ps at SS, +17.7 ps at TT, +2.3 ps at FF; both modes | release-2 |
-| scan shift setup | met | +5,505.4 ps at SS, +5,615.3 ps at TT, +5,671.3 ps at FF | release-2 |
-| issue rate, sustained workload | 100 per 100 cycles | 100 | release-2 (`+test=workload`) |
-| latency without contention | at most 9 cycles | 8 | release-2 (`+test=latency`) |
-| clock skew | at most 80 ps | 52.6 ps at SS, 43.7 ps at FF, macro pins with their insertion | release-2 (own checks) |
-| insertion delay | at most 350 ps | 326.8 ps at SS, 227.5 ps at FF | release-2 (own checks) |
-| clock slew at sinks | at most 60 ps | 27.4 ps | release-2 |
-| hold buffers | under 10% of cell area | 5.03% (5,896 cells) | release-2 (own checks) |
+| core clock, setup | 1.111 ns, met at SS, TT, FF | +16.4 ps at SS, +159.9 ps at TT, +224.2 ps at FF, extracted | release-3 (signoff-14) |
+| hold | met at SS, TT, FF; at least +2.3 ps at FF (release 1.2 goal) | +27.4 ps at SS, +15.2 ps at TT, +4.4 ps at FF; both modes | release-3 (signoff-14) |
+| scan shift setup | met | +5,467.4 ps at SS, +5,598.9 ps at TT, +5,663.2 ps at FF | release-3 (signoff-14) |
+| issue rate, sustained workload | 100 per 100 cycles | 100 | release-3 (`+test=workload`) |
+| latency without contention | at most 9 cycles | 8 | release-3 (`+test=latency`) |
+| clock skew | at most 80 ps | 44.9 ps at SS, 34.0 ps at FF, macro pins with their insertion | release-3 (own checks) |
+| insertion delay | at most 350 ps | 317.9 ps at SS, 212.4 ps at FF | release-3 (own checks) |
+| clock slew at sinks | at most 60 ps | 29.6 ps | release-3 (signoff-14) |
+| hold buffers | under 10% of cell area; at most 2,948 cells (release 1.2) | 2.25% (2,492 cells) | release-3 (own checks) |
 | starting utilization | 52% | 52.0% (core 217.57 x 261.09 um) | route-10 |
-| cells | about 50,000 | 55,641 at synthesis, 59,238 placed in the final layout | release-2 |
-| SLVT share | at most 25% of cells | 3.34% of 59,227 | release-2 (own checks) |
-| static IR drop | 2% per rail | VDD 1.00% (7.03 mV), VSS 0.91% (6.38 mV) | release-2 |
+| cells | about 50,000 | 55,641 at synthesis, 55,855 placed in the final layout | release-3 |
+| SLVT share | at most 25% of cells | 3.72% of 55,844 | release-3 (own checks) |
+| static IR drop | 2% per rail | 0.79% (5.52 mV) on the worse rail | release-3 (signoff-14) |
 | DRC | no class beyond a stock block's | 0 in the deck's 258 rules on the default draw of 125 windows and on the draws of seeds 4 and 5; 0 router markers | release-2, drc-4, drc-5 |
-| LVS | clean | clean | release-2 |
+| LVS | clean | clean | release-3 (signoff-14) |
 | line and branch coverage | 90% | 100% and 100% (bench-7); 99.8% and 99.7% in release-2's sign-off | release-2, bench-7 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 on the default draw; seeds 2 to 5 give 26, 28, 27 and 27 of 30 and 19, 20, 20 and 20 of 20. Every survivor of the five draws is proved equivalent (`make proofs`, doc/verification.rst) | release-2, bench-7 |
-| power, workload | | 99.5 mW at TT | release-2 |
+| power, workload | at most 97.0 mW (release 1.2 goal) | 92.3 mW at TT | release-3 (signoff-14) |
+| clock network power, workload | at most 9.2 mW (release 1.2 goal) | 5.1 mW at TT: tree cells 2.1 mW, the nets they drive 2.8 mW, clock gates 0.02 mW, dummy loads 0.20 mW | release-3 (signoff-14, `make clock-census`) |
+| scan inputs' hold in the view check | at least 0 ps at FF | +38.92 ps | release-3 (own checks) |
 
 Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are estimates.
 
@@ -52,8 +58,16 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 |---|---|---|---|---|
 | 1.0 | release-1 | 42ab19d | route-10 | SIGNOFF PASS; clock insertion 353.2 ps at SS against 350 in the own clock report, missed |
 | 1.1 | release-2 | e84a845, tag `v1.1` | route-13 | SIGNOFF PASS, every own check passing, `signoff/pending` empty |
+| 1.2 | release-3 | 1d28cc5, tag `v1.2` | release-3 | SIGNOFF PASS under the release bars (signoff-14), every own check passing, `signoff/pending` empty |
 
-The RTL is the same in both. Release 1.1 routes the clock trees above their leaves on M6 and M7 (7a7c49a), which
+Release 1.2 sizes the leaf buffers of the clock trees and their drivers net by net (mostly ``BUFx4f`` in place of
+``BUFx24``), stitches the scan chains again in the tree's order once it is built, leads each chain with one of the
+earliest-clocked flops, repairs scan hops to a hold margin of 5 ps at global route, and swaps for hold to 4 ps in the
+repair stage (specification, Clock gating and scan, and Clocking; runs/tree_trials.rst and runs/release3.rst). Its
+sign-off adds goals for the workload's power, the clock network's power and hold, its clock report counts hold
+buffers against 2,948, and its view check fails a hold under the hand-off budget.
+
+The RTL is the same in all three. Release 1.1 routes the clock trees above their leaves on M6 and M7 (7a7c49a), which
 took insertion at SS from 353.2 to 326.8 ps, skew from 71.2 to 52.6 ps and hold at FF from +0.3 to +2.3 ps. Its
 repair-stage cases build a swap list of their own, its hold-buffer stage has cases for the unknown endpoint and the
 moved cell, and its testbench has four more checks, written for survivors of the seed 2 and 3 mutant draws. The
@@ -66,13 +80,13 @@ gatesim`, 24 of 24).
 
 | item | state |
 |---|---|
-| hold margin at FF | +2.3 ps at FF (release-2): met, with little margin. The hold-buffer stage mends what stays under 0 ps after the threshold swaps, and did so on route-11 (eco-trial-2); it adds no margin where the swaps reach 0 |
-| scan inputs' hold in the views | in the view check of route-13's hand-off views, `scan_en` and `scan_in` have -1.83 ps of hold at FF under the hand-off constraints' budget, flat and model alike (route-10's views: +13.40 ps). Sign-off's hold is met (+2.3 ps). The integration notes state the arrival that the level above must keep; the budget itself was not changed |
+| hold margin at FF | +4.4 ps at FF (release-3). The repair stage swaps for hold to 4 ps since 6f518fa; release-3's first sign-off (signoff-13) read +2.0 ps at a macro write-data input under the old margin of 2 ps. The worst hold paths are macro inputs, whose 70 ps hold binds at FF (design review C1) |
+| scan inputs' hold in the views | closed: +38.92 ps at FF in the view check of release-3's first views (release-2: -1.83 ps), because each chain is now led by an earliest-clocked flop. The view check fails any port group's hold under the hand-off budget (bad case `check-views-hold-bad`). The view check inside the release make also failed the scan group's setup at SS (-472.23 ps), which is negative by design; the rule was narrowed to hold in a7d70b1 |
 | hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. In `make own-checks`, `eco-buffer-bad` (an endpoint the database does not hold) and `eco-buffer-moved-bad` (a tap cell left SUGGESTED, which legalization moves) each stop the apply step with their own error on route-13. The cell-count rule has never been seen to fail. Its case, `eco-buffer-count-bad`, stops on RSZ-3017 before the rule, because no input is known that makes insert_buffer add other than one cell. It is a listed miss, which every `make signoff` runs and reports without letting it decide the run |
 | counters run's guard | the counters run fails unless its reads of `ISSUED` include 0000_ffff and 0001_0000. `make counters-guard-bad` (in `make own-checks`) runs it on a testbench copy whose first read falls past the carry, and the guard stops it. No input is known in which a step of two requests skips 0000_ffff, the case that the guard's comment names. The run adds 67,433 cycles, so the twelve runs now take 210,707 cycles and every gate-level repeat about half as long again as in release-2's sign-off |
 | DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-2's GDS with 0 markers, and the windows that no draw took are not checked |
-| hold repair time at global route | 27.6 minutes on one thread in release-2 (3,411 endpoints, 3,547 buffers). A tree-stage hold margin of 15 ps cut route-8's 57 minutes to 8 but doubled the hold buffers (hold-trial-1), and was not taken |
-| CI time | met: 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
+| hold repair time at global route | 9.2 minutes on one thread in release-3 (952 endpoints, 1,323 buffers), against 27.6 minutes in release-2 (3,411 endpoints, 3,547 buffers) |
+| CI time | met: 9 min 58 s in ci-22 on efa36ef, beside release-3's global route; 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
 | duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body. The proofs share their cell models, arbiter product, pipeline checks and shell steps in `tests/proofs/common`, but their miters still repeat each engine's port list for its two copies and the cut banks of each engine, which `duplicates` lists as 126 pairs against 836d211 with the three proofs of the last draws (137 before the common folder, for fewer proofs). The record_reset and clock_gates proofs both prove the same arbiter product, with other solvers |
 
 ## Outline and RTL freeze
