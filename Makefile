@@ -13,7 +13,9 @@ KIT_LIBS := $(foreach name,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM
 # ORFS replaces the platform's list when DONT_USE_CELLS is given, so the list is repeated here with DFFHQx4,
 # which has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+# ORFS runs serially: its rule for 1_2_yosys.v and 1_2_yosys.sdc names two outputs without grouping them, so under
+# a parallel make two Yosys runs share one work folder, and one reads the other's half-written mem.json.
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
         WORK_HOME=$(CURDIR)/$(BUILD)/orfs RTL_FILES="$(RTL_FILES)" VIEWS=$(CURDIR)/$(VIEWS) \
         SRAM_MASTERS="$(SRAM_MASTERS)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 SYNTH_RESULTS = $(BUILD)/orfs/results/asap7/prefetch_coordinator/base
