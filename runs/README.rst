@@ -137,15 +137,14 @@ drc-5       sign-off   ``--only drc --seed     n/a       n/a       n/a       n/a
             DRC        5`` on release-2                                                      other windows
 t1 to t9    clock      tree sizing and the     -9.8      n/a       met       0         n/a   see tree_trials.rst
             tree       chains again after                                                    (t8: latency 349.8 to
-                       the tree, on release-2's                                              398.9 ps at SS, 1,143
-                       placement                                                             hold buffers)
+                       the tree, on                                                          398.9 ps at SS, 1,143
+                       release-2's placement                                                 hold buffers)
 release-3   release    ``make release`` on     +16.4     0         +2.0 ps   n/a       0     signoff-13: goals failed,
             run        4174ccb, empty build                                                  hold +2.0 ps against +2.3;
                                                                                              2,492 hold buffers, clock
                                                                                              power 5.1 mW
 release-3   repair     hold margin 4 ps        +16.4     0         +4.4 ps   n/a       0     signoff-14: SIGNOFF PASS
-                                                                                             under the release bars
-            stage      (6f518fa), from the
+            stage      (6f518fa), from the                                                   under the release bars
                        repair stage on
 ==========  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
@@ -203,6 +202,8 @@ ci-19  5cdfef1     nothing; every mutant proof and its wrong-design check in CI 
 ci-21  4838470     nothing; the bench with its twelve runs and the proofs of every      7 min 38 s
                    survivor of the five draws
 ci-22  efa36ef     release-3's global route and hold repair (one to eight threads)     9 min 58 s
+ci-23  f126104     nothing; ORFS's synthesis now runs serially, after CI on c3c5baa   10 min 20 s
+                   failed in 248 s with two Yosys runs in one folder
 =====  ==========  =================================================================  ==============================
 
 The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of

@@ -1,5 +1,5 @@
 Tenth pass: route-9 again on a new machine, a buffer at the clock pin, hold buffers on the routed layout
-=======================================================================================================
+========================================================================================================
 
 The machine that held route-9's build was replaced, so route-9's databases and logs are gone. Two whole runs were
 started side by side, each ``make signoff NUM_CORES=8`` in a clean clone with an empty build folder:

@@ -1,5 +1,5 @@
 Route-12 and route-13: the clock's way from the pin to the root
-================================================================
+===============================================================
 
 Both runs restart from route-10's placement (a copy of release-1's build folder, whose stamps equal route-10's), on
 8 threads and 12 for detailed routing, each in a clean clone of its commit.

@@ -1,5 +1,5 @@
 Second pass: RTL freeze, stacking gap, upper grid, margins and the repair stage
-==============================================================================
+===============================================================================
 
 Run route-2 is ``make final`` from synthesis with ``NUM_CORES=8`` on the RTL of the freeze (commit 118dced). Against
 route-1 it changes:

@@ -1,5 +1,5 @@
 Third pass: power grid from the drop map, sinks on leaves (cut off in detailed routing)
-=====================================================================================
+=======================================================================================
 
 Grid trials
 -----------
@@ -10,13 +10,13 @@ above its view, as the specification's power section asks), the M9 straps as sou
 sign-off's extraction rules. The trials were own explorations outside the repository and are not sign-off; their
 purpose was to find where the drop sat before a full run.
 
-==============  ===========================================================  ==========  ==========
-run             grid                                                         VDD         VSS
-==============  ===========================================================  ==========  ==========
-ir-trial-0      route-2's grid, as a check on the method                     2.44%       2.26%
-ir-trial-1      pairs at the core edges, denser M8 and M9, M6 at 10.8 um     1.30%       1.35%
-ir-trial-2      the grid of the specification's power section (M6 at 5.4 um) 1.00%       1.05%
-==============  ===========================================================  ==========  ==========
+==============  =============================================================  ==========  ==========
+run             grid                                                           VDD         VSS
+==============  =============================================================  ==========  ==========
+ir-trial-0      route-2's grid, as a check on the method                       2.44%       2.26%
+ir-trial-1      pairs at the core edges, denser M8 and M9, M6 at 10.8 um       1.30%       1.35%
+ir-trial-2      the grid of the specification's power section (M6 at 5.4 um)   1.00%       1.05%
+==============  =============================================================  ==========  ==========
 
 ir-trial-0 reproduced sign-off's figures for route-2. Setting one group of layers near zero resistance at a time showed
 the share of each (the specification's power section has the table): on route-2's grid, making M5 ideal removed 1.39

@@ -1,5 +1,5 @@
 Fourth pass: slew at global route, and repair rounds on the final global routes
-==============================================================================
+===============================================================================
 
 Run route-4
 -----------

@@ -1,5 +1,5 @@
 Sixth pass: detailed routing of route-5, and the crowded strip of the west temporal channel
-==========================================================================================
+===========================================================================================
 
 Run route-6
 -----------

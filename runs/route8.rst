@@ -1,5 +1,5 @@
 Eighth pass: the crowded strip's cause, blockages over the temporal macros, placement in two stages
-====================================================================================================
+===================================================================================================
 
 Cause of the strip
 ------------------

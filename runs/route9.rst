@@ -1,5 +1,5 @@
 Ninth pass: port budgets on routed parasitics, own-buffer clock sinks raised, the release run
-============================================================================================
+=============================================================================================
 
 Hold at FF on the scan inputs
 -----------------------------
