@@ -7,7 +7,7 @@ prefetch_coordinator,core_area_um2,56804.3
 prefetch_coordinator,die_area_um2,58890.8
 prefetch_coordinator,excepted_endpoints,1492
 prefetch_coordinator,exceptions,9
-prefetch_coordinator,hold_slack_ns,0.002048
+prefetch_coordinator,hold_slack_ns,0.004383
 prefetch_coordinator,max_delays_ns,15.111
 prefetch_coordinator,period_ns,1.111
 prefetch_coordinator,power_mw,92.2828
