@@ -53,6 +53,28 @@ same build beside it and passed (make exit 0). The view check inside the release
 setup at SS (-472.23 ps), which is negative by design, under a rule that a7d70b1 narrowed to hold. The listed miss
 ``eco-buffer-count-bad`` failed as listed.
 
+Signoff-13's record was written before the 11 swaps, so ``runs/signoff.csv`` was written again from the final build:
+signoff-15 (``--record``, 1d28cc5, release-3's build) ended in SIGNOFF PASS with 29 checks, ``record`` not applicable
+as the run that writes it. Of the 16 figures only ``hold_slack_ns`` moved, from 0.002048 to 0.004383. Signoff-16 under
+the release bars, in a clone of a59a705 (the new record, the ORFS fix of f126104 and documents) on the same build,
+ended in **SIGNOFF PASS**: 30 checks, ``record`` 18 of 18 and ``goals`` 7 of 7 among them, with the same figures. Its
+console output is ``signoff_16.txt``.
+
+DRC on other windows
+--------------------
+
+The deck judges a draw of 125 of the die's 621 windows of 10 um. Two more draws ran on release-3's GDS with
+``signoff run --only drc`` in the release clone, each with an ``--out`` of its own and 3 jobs, beside signoff-15 and
+signoff-16. Overlap between the draws was not counted. Their console output is ``drc_6.txt`` and ``drc_7.txt``.
+
+==========  ==============  ========  ===============  ==================================  =============
+run         draw            windows   judged markers   markers in stock blocks' rules      time
+==========  ==============  ========  ===============  ==================================  =============
+signoff-15  default         125       0                77,853                              16 min 36 s
+drc-6       ``--seed 4``    125       0                77,846                              22 min 55 s
+drc-7       ``--seed 5``    125       0                77,344                              22 min 40 s
+==========  ==============  ========  ===============  ==================================  =============
+
 Before and after
 ----------------
 
@@ -106,5 +128,6 @@ The ``ring_clk`` tree is one ``BUFx24`` at its pin, three ``BUFx6f`` and one ``B
 Not checked
 -----------
 
-The DRC deck judged the default draw of 125 of the die's 621 windows. The listed miss ``eco-buffer-count-bad`` failed
+The DRC deck judged three draws of 125 of the die's 621 windows (the default, seeds 4 and 5); the windows that no
+draw took are not checked. The listed miss ``eco-buffer-count-bad`` failed
 as listed, on RSZ-3017 before the count rule.

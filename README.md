@@ -18,7 +18,8 @@ beside the arbiter (blue), and the north-east keep-out in red. Stacked macros st
 Release 1.2 is run release-3: `make release` in a clean clone of 4174ccb with an empty build folder, then the
 repair stage again with a hold margin of 4 ps (6f518fa) on the same build, and sign-off under the release bars (run
 signoff-14) on 1d28cc5 (tag `v1.2`), which ended in **SIGNOFF PASS** with 30 checks passed and `signoff/pending`
-empty. The clock trees are sized net by net at their leaves and the
+empty. `runs/signoff.csv` is signoff-15's record of the final build, and signoff-16 under the release bars on a59a705
+passed the same 30 checks on it. The clock trees are sized net by net at their leaves and the
 scan chains are stitched again in the tree's order, without a change to the RTL (frozen at 118dced) or the locked
 testbench. Against release 1.1, hold buffers fell from 5,896 to 2,492, the clock network's workload power from 12.2
 to 5.1 mW and the workload's from 99.5 to 92.3 mW (runs/release3.rst). The project's own checks pass on it:
@@ -42,7 +43,7 @@ check, whose scan inputs now hold by +38.92 ps at FF under the hand-off budget.
 | cells | about 50,000 | 55,641 at synthesis, 55,855 placed in the final layout | release-3 |
 | SLVT share | at most 25% of cells | 3.72% of 55,844 | release-3 (own checks) |
 | static IR drop | 2% per rail | 0.79% (5.52 mV) on the worse rail | release-3 (signoff-14) |
-| DRC | no class beyond a stock block's | 0 in the deck's 258 rules on the default draw of 125 windows and on the draws of seeds 4 and 5; 0 router markers | release-2, drc-4, drc-5 |
+| DRC | no class beyond a stock block's | 0 in the deck's 258 rules on the default draw of 125 windows and on the draws of seeds 4 and 5; 0 router markers | release-3 (signoff-15, drc-6, drc-7) |
 | LVS | clean | clean | release-3 (signoff-14) |
 | line and branch coverage | 90% | 100% and 100% (bench-7); 99.8% and 99.7% in release-2's sign-off | release-2, bench-7 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 on the default draw; seeds 2 to 5 give 26, 28, 27 and 27 of 30 and 19, 20, 20 and 20 of 20. Every survivor of the five draws is proved equivalent (`make proofs`, doc/verification.rst) | release-2, bench-7 |
@@ -58,7 +59,7 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 |---|---|---|---|---|
 | 1.0 | release-1 | 42ab19d | route-10 | SIGNOFF PASS; clock insertion 353.2 ps at SS against 350 in the own clock report, missed |
 | 1.1 | release-2 | e84a845, tag `v1.1` | route-13 | SIGNOFF PASS, every own check passing, `signoff/pending` empty |
-| 1.2 | release-3 | 1d28cc5, tag `v1.2` | release-3 | SIGNOFF PASS under the release bars (signoff-14), every own check passing, `signoff/pending` empty |
+| 1.2 | release-3 | 1d28cc5, tag `v1.2` | release-3 | SIGNOFF PASS under the release bars (signoff-14; signoff-16 on a59a705 with signoff-15's record), every own check passing, `signoff/pending` empty |
 
 Release 1.2 sizes the leaf buffers of the clock trees and their drivers net by net (mostly ``BUFx4f`` in place of
 ``BUFx24``), stitches the scan chains again in the tree's order once it is built, leads each chain with one of the
@@ -84,7 +85,7 @@ gatesim`, 24 of 24).
 | scan inputs' hold in the views | closed: +38.92 ps at FF in the view check of release-3's first views (release-2: -1.83 ps), because each chain is now led by an earliest-clocked flop. The view check fails any port group's hold under the hand-off budget (bad case `check-views-hold-bad`). The view check inside the release make also failed the scan group's setup at SS (-472.23 ps), which is negative by design; the rule was narrowed to hold in a7d70b1 |
 | hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. In `make own-checks`, `eco-buffer-bad` (an endpoint the database does not hold) and `eco-buffer-moved-bad` (a tap cell left SUGGESTED, which legalization moves) each stop the apply step with their own error on route-13. The cell-count rule has never been seen to fail. Its case, `eco-buffer-count-bad`, stops on RSZ-3017 before the rule, because no input is known that makes insert_buffer add other than one cell. It is a listed miss, which every `make signoff` runs and reports without letting it decide the run |
 | counters run's guard | the counters run fails unless its reads of `ISSUED` include 0000_ffff and 0001_0000. `make counters-guard-bad` (in `make own-checks`) runs it on a testbench copy whose first read falls past the carry, and the guard stops it. No input is known in which a step of two requests skips 0000_ffff, the case that the guard's comment names. The run adds 67,433 cycles, so the twelve runs now take 210,707 cycles and every gate-level repeat about half as long again as in release-2's sign-off |
-| DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-2's GDS with 0 markers, and the windows that no draw took are not checked |
+| DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-3's GDS (signoff-15, drc-6, drc-7) and on release-2's with 0 markers, and the windows that no draw took are not checked |
 | hold repair time at global route | 9.2 minutes on one thread in release-3 (952 endpoints, 1,323 buffers), against 27.6 minutes in release-2 (3,411 endpoints, 3,547 buffers) |
 | CI time | met: 10 min 20 s in ci-23 on f126104; 9 min 58 s in ci-22 on efa36ef, beside release-3's global route; 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
 | CI on c3c5baa | failed after 248 s: ORFS's rule for `1_2_yosys.v` and `1_2_yosys.sdc` names two outputs without grouping them, so under CI's `make -j 4` two Yosys runs shared one work folder and one read the other's half-written `mem.json`. ORFS now runs with `-j1` (f126104), and ci-23 passed on that commit. Earlier CI runs passed with the same race |
