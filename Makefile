@@ -235,9 +235,9 @@ clock-leaves-bad: $(BUILD)/cts.odb
 # the clock report and the GDS
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN ?= $(notdir $(BUILD))
-.PHONY: handoff check-views check-views-bad check-views-hold-bad
+.PHONY: handoff check-views check-views-bad check-views-hold-bad check-views-tree-bad
 handoff: $(HANDOFF)/SHA256SUMS
-$(HANDOFF)/SHA256SUMS: $(BUILD)/final.gds flow/handoff.tcl flow/read_corner.tcl scripts/abstract_lef.py scripts/clock_summary.py \
+$(HANDOFF)/SHA256SUMS: $(BUILD)/final.gds flow/handoff.tcl flow/read_corner.tcl flow/tree_paths.tcl scripts/abstract_lef.py scripts/clock_summary.py \
                        constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -273,6 +273,16 @@ check-views-hold-bad: $(HANDOFF)/SHA256SUMS
 	! python3 scripts/check_views.py --build $(BUILD) --handoff $(HANDOFF) --work $(BUILD)/check_views_hold_bad \
 	    --threads $(NUM_CORES) --sdc $(BUILD)/check_views_hold_bad/early_scan.sdc > $(BUILD)/check_views_hold_bad.log 2>&1
 	grep "^FAIL FF scan hold: .* ps in the flat run, under the hand-off budget" $(BUILD)/check_views_hold_bad.log
+
+# The check must reject a model whose latest rising clk sink lacks its macro's internal insertion, as
+# write_timing_model wrote it, and name the model and the sink.
+check-views-tree-bad: $(HANDOFF)/SHA256SUMS
+	@mkdir -p $(BUILD)/check_views_tree_bad
+	python3 tests/cases/tree_path_without_insertion.py $(HANDOFF) $(BUILD)/check_views_tree_bad/handoff
+	! python3 scripts/check_views.py --build $(BUILD) --handoff $(BUILD)/check_views_tree_bad/handoff \
+	    --work $(BUILD)/check_views_tree_bad --threads $(NUM_CORES) > $(BUILD)/check_views_tree_bad.log 2>&1
+	grep "^FAIL FF clk rise max_clock_tree_path: .* ps in prefetch_coordinator_ff.lib against .* ps at .*macro/clk in the flat run" \
+	    $(BUILD)/check_views_tree_bad.log
 
 # layout picture of the final database, cells coloured by unit
 PYTHON_EXE ?= python3
@@ -353,7 +363,7 @@ signoff: final
 	$(MAKE) handoff; views=$$?; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/prefetch_coordinator; \
 	    status=$$?; $(MAKE) -k $(LISTED_MISSES) || echo "listed misses, failed as listed: $(LISTED_MISSES)"; \
-	    $(MAKE) -k own-checks check-views check-views-bad check-views-hold-bad && [ $$views -eq 0 ] && exit $$status
+	    $(MAKE) -k own-checks check-views check-views-bad check-views-hold-bad check-views-tree-bad && [ $$views -eq 0 ] && exit $$status
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 

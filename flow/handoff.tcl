@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 source flow/read_corner.tcl
+source flow/tree_paths.tcl
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 set handoff $build/handoff
 set view $::env(VIEW)
@@ -118,6 +119,56 @@ switch $view {
         }
         puts "[dict size $margins] input checks measured with the derates"
 
+        # write_timing_model picks the earliest and the latest sink of each clock by latency, which for a
+        # macro adds the internal insertion of its view, but writes only that sink's arrival at its pin: at FF
+        # the latest rising clk sink is a history macro, 158.5 ps at its pin and 198.5 ps with its 40 ps, and
+        # the model gave 158.5 as the latest. Each clock pin's min_clock_tree_path and max_clock_tree_path are
+        # written again here with the sink's latency, nominal as the model's are. Each value that the tool
+        # wrote must equal the pin arrival of the sink chosen here, so that the choice is known to be its own.
+        unset_timing_derate
+        source $build/views/insertion.tcl
+        set tree_paths [sink_tree_paths $sram_insertion_ps]
+        foreach clock {clk ring_clk} {
+            set start [string first "    pin(\"$clock\") \{" $text]
+            set end [string first "\n    \}" $text $start]
+            if {$start < 0 || $end < 0} {
+                error "$lib has no pin $clock"
+            }
+            set block [string range $text $start $end]
+            foreach side {min max} {
+                set pattern "(timing_sense : positive_unate;\\s*timing_type : ${side}_clock_tree_path;\\s*"
+                append pattern "cell_rise\\(scalar\\) \\x7b\\s*values\\(\")(\[-\\d.\]+)"
+                append pattern "(\"\\);\\s*\\x7d\\s*cell_fall\\(scalar\\) \\x7b\\s*values\\(\")(\[-\\d.\]+)(\"\\))"
+                if {![regexp $pattern $block -> head rise middle fall tail]} {
+                    error "$lib: no positive-unate ${side}_clock_tree_path on $clock"
+                }
+                set written [dict create rise $rise fall $fall]
+                set values {}
+                foreach rf {rise fall} {
+                    if {![dict exists $tree_paths $clock $rf $side]} {
+                        error "$clock: no $rf sink latency for $side"
+                    }
+                    lassign [dict get $tree_paths $clock $rf $side] sink_latency pin_arrival sink
+                    set value [dict get $written $rf]
+                    if {abs($value - $pin_arrival) > 0.01} {
+                        error "$lib: $side $clock $rf tree path $value ps is not the pin arrival\
+                               $pin_arrival ps of $sink, the sink of [format %.5f $sink_latency] ps"
+                    }
+                    # the tool's own digits stand where the sink has no internal insertion
+                    if {$sink_latency != $pin_arrival} {
+                        set value [format %.5f [expr {$value + $sink_latency - $pin_arrival}]]
+                    }
+                    puts [format "%s %s %s clock tree path: %s ps at %s (written %s)" $clock $rf $side $value \
+                              $sink [dict get $written $rf]]
+                    lappend values $value
+                }
+                if {[regsub $pattern $block "\\1[lindex $values 0]\\3[lindex $values 1]\\5" block] != 1} {
+                    error "$lib: ${side}_clock_tree_path of $clock not rewritten"
+                }
+            }
+            set text [string replace $text $start $end $block]
+        }
+
         # The supply pins come out as signal inputs, which a netlist of the RTL's ports can't connect. They
         # become supply pins here, and the area becomes the die's.
         if {![regexp {nom_voltage\s*:\s*([\d.]+);} $text -> voltage]} {
@@ -146,7 +197,6 @@ switch $view {
         # write_timing_model gives each output its latest arrival, which hold at the level above would take as
         # well. A second library for min analysis moves each output's tables back by the spread between the
         # latest and the earliest nominal arrival at the pin.
-        unset_timing_derate
         set shifted 0
         foreach port [all_outputs] {
             set pin [get_full_name $port]

@@ -14,6 +14,9 @@ CORNERS = ["SS", "FF"]
 # The model's output tables see the load through its own pin capacitance rather than the port's wire, which
 # moved setup by at most 0.5 ps in run handoff-dev-1 (Integration notes, Timing models).
 TOLERANCE_PS = 1.0
+# The models' clock tree paths and the flat run's sink latencies come from the same parasitics at the same
+# nominal delays, so they differ only by the rounding of the model's five decimals.
+TREE_TOLERANCE_PS = 0.01
 
 EDGES = [
     ("west", "M4", r"acc_.*"),
@@ -253,16 +256,61 @@ def run_session(session, corner, args, work):
         sys.exit(1)
     references = {}
     slacks = {}
+    trees = {}
     for line in results.read_text().splitlines():
         fields = line.split()
-        if fields and fields[0] == "reference" and len(fields) == 5:
+        if fields and fields[0] == "tree" and len(fields) == 6:
+            trees[(fields[1], fields[2], fields[3])] = (float(fields[4]), fields[5])
+        elif fields and fields[0] == "reference" and len(fields) == 5:
             references[fields[1]] = {"pin": fields[2], "max": float(fields[3]), "min": float(fields[4])}
         elif fields and fields[0] == "slack" and len(fields) == 4:
             slacks[(fields[1], fields[2])] = None if fields[3] == "none" else float(fields[3])
         else:
             print(f"FAIL {results}: unparsed line '{line}'")
             sys.exit(1)
+    if session == "flat":
+        return references, slacks, trees
     return references, slacks
+
+
+def tree_paths(path):
+    """The clock pins' min_clock_tree_path and max_clock_tree_path of a model, as {(clock, rise|fall, min|max): ps}."""
+    text = read(path)
+    found = {}
+    for clock in ("clk", "ring_clk"):
+        block = re.search(rf'pin\s*\(\s*"{clock}"\s*\)\s*\{{(.*?)\n    \}}', text, re.S)
+        if not block:
+            fail(f"{path}: no pin {clock}")
+            continue
+        for side in ("min", "max"):
+            group = re.search(rf'timing_type\s*:\s*{side}_clock_tree_path\s*;\s*'
+                              r'cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\);\s*\}\s*'
+                              r'cell_fall\(scalar\)\s*\{\s*values\("([-\d.]+)"\);\s*\}', block[1])
+            if not group:
+                fail(f"{path}: {clock} has no {side}_clock_tree_path with a rise and a fall value")
+                continue
+            found[(clock, "rise", side)] = float(group[1])
+            found[(clock, "fall", side)] = float(group[2])
+    return found
+
+
+def compare_tree_paths(corner, flat, models):
+    """Each model's clock tree paths against the flat run's earliest and latest sinks."""
+    for path in models:
+        model = tree_paths(path)
+        for key, (latency, sink) in sorted(flat.items()):
+            clock, rf, side = key
+            if key not in model:
+                continue
+            difference = model[key] - latency
+            print(f"{corner:6} {clock:9} {rf:5} {side:4} {latency:10.2f} {model[key]:10.2f} {difference:10.2f}  "
+                  f"{path.name}, {sink}")
+            if abs(difference) > TREE_TOLERANCE_PS:
+                fail(f"{corner} {clock} {rf} {side}_clock_tree_path: {model[key]:.2f} ps in {path.name} against "
+                     f"{latency:.2f} ps at {sink} in the flat run, off by more than {TREE_TOLERANCE_PS} ps")
+        missing = sorted(set(model) - set(flat))
+        if missing or len(flat) != 8:
+            fail(f"{corner}: the flat run measured {len(flat)} tree paths, expected 8; the model has {sorted(model)}")
 
 
 def model_constraints(flat_sdc, references, out):
@@ -338,16 +386,19 @@ def main():
     Path(work / "port_groups.txt").write_text("".join(f"{name} {direction} {{{ports}}}\n"
                                                       for name, direction, ports in PORT_GROUPS))
     model_top(rtl, work / "model_top.v")
-    print(f"{'corner':6} {'ports':14} {'check':5} {'flat (ps)':>10} {'model (ps)':>10} {'difference':>10}")
     for corner in CORNERS:
-        references, flat = run_session("flat", corner, args, work)
+        references, flat, trees = run_session("flat", corner, args, work)
         if sorted(references) != ["clk", "ring_clk"]:
             fail(f"flat run at {corner}: reference registers for {sorted(references)}, expected clk and ring_clk")
             stop_on_failures()
         name = f"{TOP}_{corner.lower()}"
         pins = {reference["pin"]: reference for reference in references.values()}
         model_constraints(work / f"flat_{name}.sdc", pins, work / f"model_{name}.sdc")
+        print(f"{'corner':6} {'clock':9} {'edge':5} {'side':4} {'flat (ps)':>10} {'model (ps)':>10} {'difference':>10}  "
+              f"model, sink")
+        compare_tree_paths(corner, trees, [handoff / f"{name}.lib", handoff / f"{name}_min.lib"])
         _, model = run_session("model", corner, args, work)
+        print(f"{'corner':6} {'ports':14} {'check':5} {'flat (ps)':>10} {'model (ps)':>10} {'difference':>10}")
         for group, direction, ports in PORT_GROUPS:
             for side in ("max", "min"):
                 check = "setup" if side == "max" else "hold"

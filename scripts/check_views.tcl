@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 source flow/read_corner.tcl
+source flow/tree_paths.tcl
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 set session $::env(SESSION)
 set corner $::env(CORNER)
@@ -72,6 +73,19 @@ switch $session {
             puts $results [format "reference %s %s %.3f %.3f" $clock $label $latency(max) $latency(min)]
         }
         report_port_slacks
+
+        # The clock pins' insertion, nominal as the models carry it: each clock's earliest and latest sink,
+        # macro pins with the internal insertion of their views.
+        unset_timing_derate
+        source $build/views/insertion.tcl
+        dict for {clock edges} [sink_tree_paths $sram_insertion_ps] {
+            dict for {rf sides} $edges {
+                dict for {side found} $sides {
+                    lassign $found sink_latency pin_arrival sink
+                    puts $results [format "tree %s %s %s %.5f %s" $clock $rf $side $sink_latency $sink]
+                }
+            }
+        }
     }
     model {
         read_lef $platform/lef/asap7_tech_1x_201209.lef
