@@ -17,6 +17,16 @@ proc stamp_file {path comment} {
     close $out
 }
 
+# the group of one pin in a model's text, as {start end text}
+proc pin_group {text lib pin} {
+    set start [string first "    pin(\"$pin\") \{" $text]
+    set end [string first "\n    \}" $text $start]
+    if {$start < 0 || $end < 0} {
+        error "$lib has no pin $pin"
+    }
+    return [list $start $end [string range $text $start $end]]
+}
+
 switch $view {
     abstract {
         read_db $build/final.odb
@@ -100,12 +110,7 @@ switch $view {
         }
         dict for {key margin} $margins {
             lassign $key pin clock side rf
-            set start [string first "    pin(\"$pin\") \{" $text]
-            set end [string first "\n    \}" $text $start]
-            if {$start < 0 || $end < 0} {
-                error "$lib has no pin $pin"
-            }
-            set block [string range $text $start $end]
+            lassign [pin_group $text $lib $pin] start end block
             set type [dict get {max setup_rising min hold_rising} $side]
             set pattern "(related_pin : \"$clock\";\\s*timing_type : $type;\\s*rise_constraint\\(scalar\\) \\x7b\\s*values\\(\""
             if {$rf eq "fall"} {
@@ -129,12 +134,7 @@ switch $view {
         source $build/views/insertion.tcl
         set tree_paths [sink_tree_paths $sram_insertion_ps]
         foreach clock {clk ring_clk} {
-            set start [string first "    pin(\"$clock\") \{" $text]
-            set end [string first "\n    \}" $text $start]
-            if {$start < 0 || $end < 0} {
-                error "$lib has no pin $clock"
-            }
-            set block [string range $text $start $end]
+            lassign [pin_group $text $lib $clock] start end block
             foreach side {min max} {
                 set pattern "(timing_sense : positive_unate;\\s*timing_type : ${side}_clock_tree_path;\\s*"
                 append pattern "cell_rise\\(scalar\\) \\x7b\\s*values\\(\")(\[-\\d.\]+)"
@@ -200,12 +200,7 @@ switch $view {
         set shifted 0
         foreach port [all_outputs] {
             set pin [get_full_name $port]
-            set start [string first "    pin(\"$pin\") \{" $text]
-            set end [string first "\n    \}" $text $start]
-            if {$start < 0 || $end < 0} {
-                error "$lib has no pin $pin"
-            }
-            set block [string range $text $start $end]
+            lassign [pin_group $text $lib $pin] start end block
             foreach rf {rise fall} {
                 foreach side {max min} {
                     set arrival($side) ""
