@@ -152,6 +152,12 @@ signoff-15  sign-off   ``--record`` on         +16.4     0         +4.4 ps   n/a
 signoff-16  sign-off   ``--release`` on        +16.4     0         +4.4 ps   n/a       0     SIGNOFF PASS under the
             run        a59a705, release-3's                                                  release bars, 30 checks,
                        build                                                                 record 18 of 18
+views-2     hand-off   views again on          n/a       n/a       n/a       n/a       n/a   clock tree paths with the
+            and own    release-3's build,                                                    macros' insertion; own
+            checks     657fc64                                                               checks pass (make exit 0)
+signoff-17  sign-off   ``--release`` on        +16.4     0         +4.4 ps   n/a       0     SIGNOFF PASS under the
+            run        657fc64, views-2's                                                    release bars, 30 checks
+                       views
 drc-6       sign-off   ``--only drc --seed     n/a       n/a       n/a       n/a       n/a   0 judged markers in 125
             DRC        4`` on release-3                                                      other windows
 drc-7       sign-off   ``--only drc --seed     n/a       n/a       n/a       n/a       n/a   0 judged markers in 125
@@ -177,7 +183,7 @@ gr-trial-2, place-trial-1 to -4), ``route8.rst`` (strip trials, ci-split, route-
 signoff-7 and own-checks-3), ``route9.rst`` (eco-trial-1, tree-trial-1, route-9, signoff-8), ``route10.rst``
 (root-trial-1, route-10, signoff-9, route-11, eco-trial-2 and release-1), ``route12.rst`` (route-12, route-13,
 signoff-10, signoff-11 and signoff-12) and ``release2.rst`` (release-2, drc-4 and drc-5), ``tree_trials.rst`` (t1 to t9) and ``release3.rst`` (release-3,
-signoff-13 to signoff-16, drc-6 and drc-7). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+signoff-13 to signoff-17, drc-6, drc-7 and views-2). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
 placement trials on its scan database, beside route-6.
 
 Continuous integration

@@ -75,6 +75,33 @@ drc-6       ``--seed 4``    125       0                77,846                   
 drc-7       ``--seed 5``    125       0                77,344                              22 min 40 s
 ==========  ==============  ========  ===============  ==================================  =============
 
+Views after the tag
+-------------------
+
+The models' clock tree paths (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``ring_clk``) are
+meant to give each clock's earliest and latest sink latency. ``write_timing_model`` picks those sinks by latency, which
+for a macro adds its view's internal insertion, but writes only the arrival at the sink's pin. Two of the eight values
+of each model were short by a macro's insertion:
+
+=====  ========================  ======================================  ===========  ===========
+model  value                     sink                                    written      latency
+=====  ========================  ======================================  ===========  ===========
+FF     ``clk`` rise, max         ``temporal/history/bank[2]`` macro      158.51 ps    198.51 ps
+SS     ``clk`` fall, min         ``temporal/history/bank[1]`` macro      195.80 ps    235.80 ps
+=====  ========================  ======================================  ===========  ===========
+
+Since 657fc64 the hand-off measures each clock's sinks at nominal delay (``flow/tree_paths.tcl``), checks that every
+value the tool wrote is the pin arrival of the sink chosen there, and writes the sink's latency. Run views-2 wrote the
+views again on release-3's build with that commit. Of all the hand-off files only those four values (two models and
+their min-analysis copies) changed, and they are in ``release/``. Its own checks passed with make exit 0: the view
+check now compares every tree path of the four models with the flat run (all within 0.01 ps), and its new bad case
+``check-views-tree-bad``, a FF model with the macro's 40 ps taken off, fails on that value (``views_2.txt``).
+Signoff-17 under the release bars on 657fc64 with these views ended in **SIGNOFF PASS**, 30 checks, ``rebuilt`` and
+``record`` among them, with the figures of signoff-16 (``signoff_17.txt``). 0b0e336 only moves a repeated block of
+``flow/handoff.tcl`` into a procedure; the SS and FF models written with it from release-3's build equal those in
+``release/`` but for the source path in their comment. The tag ``v1.2`` stays on 1d28cc5, with the views as first
+written.
+
 Before and after
 ----------------
 

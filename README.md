@@ -19,7 +19,9 @@ Release 1.2 is run release-3: `make release` in a clean clone of 4174ccb with an
 repair stage again with a hold margin of 4 ps (6f518fa) on the same build, and sign-off under the release bars (run
 signoff-14) on 1d28cc5 (tag `v1.2`), which ended in **SIGNOFF PASS** with 30 checks passed and `signoff/pending`
 empty. `runs/signoff.csv` is signoff-15's record of the final build, and signoff-16 under the release bars on a59a705
-passed the same 30 checks on it. The clock trees are sized net by net at their leaves and the
+passed the same 30 checks on it. The views in `release/` were written again from the same build on 657fc64 (run
+views-2), with the clock tree paths that the models had short by a macro's insertion, and signoff-17 under the release
+bars passed 30 checks on them. The clock trees are sized net by net at their leaves and the
 scan chains are stitched again in the tree's order, without a change to the RTL (frozen at 118dced) or the locked
 testbench. Against release 1.1, hold buffers fell from 5,896 to 2,492, the clock network's workload power from 12.2
 to 5.1 mW and the workload's from 99.5 to 92.3 mW (runs/release3.rst). The project's own checks pass on it:
@@ -59,7 +61,7 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 |---|---|---|---|---|
 | 1.0 | release-1 | 42ab19d | route-10 | SIGNOFF PASS; clock insertion 353.2 ps at SS against 350 in the own clock report, missed |
 | 1.1 | release-2 | e84a845, tag `v1.1` | route-13 | SIGNOFF PASS, every own check passing, `signoff/pending` empty |
-| 1.2 | release-3 | 1d28cc5, tag `v1.2` | release-3 | SIGNOFF PASS under the release bars (signoff-14; signoff-16 on a59a705 with signoff-15's record), every own check passing, `signoff/pending` empty |
+| 1.2 | release-3 | 1d28cc5, tag `v1.2` | release-3 | SIGNOFF PASS under the release bars (signoff-14; signoff-16 on a59a705 with signoff-15's record; signoff-17 on 657fc64 with views-2's views), every own check passing, `signoff/pending` empty |
 
 Release 1.2 sizes the leaf buffers of the clock trees and their drivers net by net (mostly ``BUFx4f`` in place of
 ``BUFx24``), stitches the scan chains again in the tree's order once it is built, leads each chain with one of the
@@ -88,7 +90,7 @@ gatesim`, 24 of 24).
 | DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-3's GDS (signoff-15, drc-6, drc-7) and on release-2's with 0 markers, and the windows that no draw took are not checked |
 | hold repair time at global route | 9.2 minutes on one thread in release-3 (952 endpoints, 1,323 buffers), against 27.6 minutes in release-2 (3,411 endpoints, 3,547 buffers) |
 | CI time | met: 10 min 20 s in ci-23 on f126104; 9 min 58 s in ci-22 on efa36ef, beside release-3's global route; 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
-| models' clock tree paths | closed in release-3's views after the tag: `write_timing_model` wrote the pin arrival of the sink that it chose by latency, so the FF model's latest rising `clk` path read 158.5 ps for a history macro whose latency is 198.5, and the SS model's earliest falling one 195.8 for 235.8. `flow/handoff.tcl` now writes each sink's latency (`flow/tree_paths.tcl`), the views in `release/` were written again from release-3's build (nothing else in them moved), and the view check compares the eight values of each model with the flat run (bad case `check-views-tree-bad`) |
+| models' clock tree paths | closed in release-3's views after the tag (views-2, signoff-17): `write_timing_model` wrote the pin arrival of the sink that it chose by latency, so the FF model's latest rising `clk` path read 158.5 ps for a history macro whose latency is 198.5, and the SS model's earliest falling one 195.8 for 235.8. `flow/handoff.tcl` now writes each sink's latency (`flow/tree_paths.tcl`), the views in `release/` were written again from release-3's build (nothing else in them moved), and the view check compares the eight values of each model with the flat run (bad case `check-views-tree-bad`) |
 | CI on c3c5baa | failed after 248 s: ORFS's rule for `1_2_yosys.v` and `1_2_yosys.sdc` names two outputs without grouping them, so under CI's `make -j 4` two Yosys runs shared one work folder and one read the other's half-written `mem.json`. ORFS now runs with `-j1` (f126104), and ci-23 passed on that commit. Earlier CI runs passed with the same race |
 | duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body. The proofs share their cell models, arbiter product, pipeline checks and shell steps in `tests/proofs/common`, but their miters still repeat each engine's port list for its two copies and the cut banks of each engine, which `duplicates` lists as 126 pairs against 836d211 with the three proofs of the last draws (137 before the common folder, for fewer proofs). The record_reset and clock_gates proofs both prove the same arbiter product, with other solvers |
 
