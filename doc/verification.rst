@@ -88,9 +88,13 @@ target                               what is checked                            
                                                                                 listed flop marked dont_touch
 ``check-views``                      ports of LEF, Liberty and netlist equal    ``check-views-bad``: an abstract
                                      the RTL top's; LEF size equals the frozen  with an M3 obstruction in the
-                                     die; keep-out open on M1 to M4; Liberty    keep-out
-                                     port slacks within the tolerance of the
-                                     integration notes of the flat run's
+                                     die; keep-out open on M1 to M4; Liberty    keep-out; ``check-views-hold-bad``:
+                                     port slacks within the tolerance of the    scan inputs 200 ps early against
+                                     integration notes of the flat run's; no    the budget;
+                                     hold under the hand-off budget; the        ``check-views-tree-bad``: a FF
+                                     models' clock tree paths within 0.01 ps    model whose latest rising ``clk``
+                                     of the flat run's earliest and latest      path lacks its macro's 40 ps
+                                     sinks
 ===================================  =========================================  ====================================
 
 The detailed routing stage (``flow/detail.tcl``) starts only from a global route with no overflow, no pin over the
