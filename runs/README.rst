@@ -220,6 +220,8 @@ ci-21  4838470     nothing; the bench with its twelve runs and the proofs of eve
 ci-22  efa36ef     release-3's global route and hold repair (one to eight threads)     9 min 58 s
 ci-23  f126104     nothing; ORFS's synthesis now runs serially, after CI on c3c5baa   10 min 20 s
                    failed in 248 s with two Yosys runs in one folder
+ci-24  d622269     nothing; the hand-off's clock tree paths and the view check's      10 min 51 s
+                   tree rule
 =====  ==========  =================================================================  ==============================
 
 The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of
