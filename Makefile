@@ -326,6 +326,7 @@ ci-flow: global check-floorplan check-floorplan-bad early
 
 include model/model.mk
 include scripts/checks.mk
+include flow/function_eco.mk
 
 SIGNOFF_CONFIG := signoff/prefetch_coordinator.toml
 

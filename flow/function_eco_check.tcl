@@ -1,0 +1,31 @@
+# Timing of the ECO layout on its extracted routes: setup at SS in function, and hold at FF against the port
+# budgets that a fast-only session takes, as the hold-buffer stage checks the base
+set eco_input eco_route.odb
+set eco_spef eco_route.spef
+source flow/eco_timing.tcl
+report_state "of the functional ECO in"
+
+# the endpoints that the patch rewired, and the worst paths through its cells
+set stream [open $::env(PATCH)]
+foreach line [split [read $stream] "\n"] {
+    if {[lindex $line 0] eq "rewire"} {
+        set pin [get_pins [string map {[ \\[ ] \\]} "[lindex $line 1]/[lindex $line 2]"]]
+        puts [format "rewired %s: setup %s ps at SS, hold %s ps at FF" [get_full_name $pin] \
+            [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+}
+close $stream
+report_checks -path_delay max -scenes slow -through [get_pins eco_cell_*/*] -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -through [get_pins eco_cell_*/*] -digits 1
+
+set_case_analysis 0 [get_ports scan_en]
+lassign [negative_slack max slow] setup_worst
+unset_case_analysis [get_ports scan_en]
+set misses [hold_misses 0.0]
+foreach path_end $misses {
+    puts [format "hold miss %.1f ps at %s" [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
+}
+if {$setup_worst < 0 || [llength $misses]} {
+    error "ECO layout: setup $setup_worst ps at SS, [llength $misses] hold endpoints under 0 ps at FF"
+}
+puts "ECO layout: setup and hold met"

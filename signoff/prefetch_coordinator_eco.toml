@@ -1,0 +1,42 @@
+include = ["signoff/prefetch_coordinator.limits.toml", "signoff/prefetch_coordinator.settings.toml"]
+
+# the patched copy of the sources, made by make eco-sources
+design = "build/eco/src/design.json"
+
+[vars]
+layout = "build/eco/layout/final"
+
+[files]
+synth = "build/eco/flow/synth.v"
+odb = "$layout.odb"
+gds = "$layout.gds"
+
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "the ECO adds the cells of the patch and removes the base cells that it leaves without a load"
+
+# release 1.2 goals, kept by the ECO
+[[goal]]
+figure = "power_mw"
+max = 97.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 9.2
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.00225
+
+# the release views of the ECO
+[[rebuilt]]
+committed = "release/prefetch_coordinator.lef"
+built = "build/eco/layout/handoff/prefetch_coordinator.lef"
+[[rebuilt]]
+committed = "release/prefetch_coordinator_*.lib"
+built = "build/eco/layout/handoff/prefetch_coordinator_*.lib"
+[[rebuilt]]
+committed = "release/clock_report.txt"
+built = "build/eco/layout/handoff/clock_report.txt"
