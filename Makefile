@@ -166,17 +166,21 @@ eco-buffer-bad: $(BUILD)/eco.odb
 	grep -q "endpoint temporal/no_such_flop/SI is not one pin of the database" $(BUILD)/eco_buffer_bad.log
 
 # The stage must stop when legalization moves a cell that was there before the buffers, and when it does not
-# add one cell for each listed endpoint. tests/cases/hold_buffer_cases.tcl spoils the input for each rule.
+# add one cell for each listed endpoint. tests/cases/hold_buffer_cases.tcl spoils the input for the first rule, and
+# the second runs on a copy of the stage that buffers its endpoint twice (tests/cases/second_buffer.py).
 eco-buffer-moved-bad eco-buffer-count-bad: eco-buffer-%-bad: $(BUILD)/eco.odb
 	rm -rf $(BUILD)/eco_buffer_$*_bad
 	mkdir -p $(BUILD)/eco_buffer_$*_bad
 	ln -s $(abspath $(VIEWS)) $(BUILD)/eco_buffer_$*_bad/views
 	CASE=$* DATABASE=$(BUILD)/eco.odb OUTPUT=$(BUILD)/eco_buffer_$*_bad/eco.odb ENDPOINTS=$(BUILD)/eco_buffer_$*_bad/eco_buffers.txt \
 	    $(OPENROAD) tests/cases/hold_buffer_cases.tcl
-	! BUILD=$(BUILD)/eco_buffer_$*_bad $(OPENROAD) flow/eco_buffer_apply.tcl > $(BUILD)/eco_buffer_$*_bad.log 2>&1
+	python3 tests/cases/second_buffer.py flow/eco_buffer_apply.tcl $(BUILD)/eco_buffer_$*_bad/second_buffer.tcl
+	! BUILD=$(BUILD)/eco_buffer_$*_bad $(OPENROAD) $(STAGE_$*) > $(BUILD)/eco_buffer_$*_bad.log 2>&1
 	grep -q "$(EXPECTED_$*)" $(BUILD)/eco_buffer_$*_bad.log
+STAGE_moved := flow/eco_buffer_apply.tcl
+STAGE_count = $(BUILD)/eco_buffer_count_bad/second_buffer.tcl
 EXPECTED_moved := moved while the buffers were legalized
-EXPECTED_count := 1 buffers asked for, 0 cells added, 0 removed
+EXPECTED_count := 1 buffers asked for, 2 cells added, 0 removed
 
 # The GDS is streamed by the flow's KLayout script, which finds the LEFs relative to the DEF, so the DEF is
 # written into the flow's results folder. The clock tree and repair add SLVT cells, which synthesis does not
@@ -351,7 +355,7 @@ counters-guard-bad:
 OWN_CHECKS := check-floorplan check-floorplan-final check-floorplan-bad clock-report-final clock-report-bad clock-report-hold-bad clock-leaves-bad vt-mix vt-mix-bad \
               channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad detail-gate-bad \
               reroute-bad eco-buffer-bad eco-buffer-moved-bad counters-guard-bad
-.PHONY: signoff own-checks
+.PHONY: signoff base-signoff own-checks
 own-checks: $(OWN_CHECKS)
 # Bad cases that fail because no input is known to reach their rule. They run in every sign-off run and are
 # reported, but do not decide it.
@@ -360,11 +364,14 @@ LISTED_MISSES := eco-buffer-count-bad
 # `make release` is the same run with sign-off's release bars, under which nothing may stay open.
 SIGNOFF_ARGS ?=
 .PHONY: release release-views
+# The base's sign-off and the ECO's build and sign-off run side by side once the base layout is built.
 signoff: final
-	$(MAKE) handoff; views=$$?; \
+	$(MAKE) --no-print-directory -k -j2 base-signoff eco-signoff
+base-signoff: final
+	$(MAKE) -j1 handoff; views=$$?; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/prefetch_coordinator; \
-	    status=$$?; $(MAKE) -k $(LISTED_MISSES) || echo "listed misses, failed as listed: $(LISTED_MISSES)"; \
-	    $(MAKE) -k own-checks check-views check-views-bad check-views-hold-bad check-views-tree-bad && [ $$views -eq 0 ] && exit $$status
+	    status=$$?; $(MAKE) -j1 -k $(LISTED_MISSES) || echo "listed misses, failed as listed: $(LISTED_MISSES)"; \
+	    $(MAKE) -j1 -k own-checks check-views check-views-bad check-views-hold-bad check-views-tree-bad && [ $$views -eq 0 ] && exit $$status
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 
@@ -381,7 +388,7 @@ release-views: $(HANDOFF)/SHA256SUMS
 .PHONY: ci-parts
 ci:
 	$(MAKE) -j 4 BENCH_JOBS=6 PLACED_ODB=$(BUILD)/global.odb ci-parts
-ci-parts: model bench proofs ci-flow
+ci-parts: model bench proofs ci-flow eco-ci eco-bench-hint eco-bench-frozen
 
 # Equivalence proofs of the mutants that no test can catch, each with its check on a wrong mutant. A proof and its
 # check share one work folder, so the check waits for the proof.

@@ -208,3 +208,75 @@ a change name the part that answers them.
 
 The review also noted that the plan did not state the clock layers or the keep-out. The Clocking section now gives
 them.
+
+Insertion hint ECO review
+-------------------------
+
+The plan of release 1.3, which issues every request at contention level 3 with the distant hint, was reviewed once
+before its RTL, against the requirements and that plan alone: the specification and interface text, and the ECO method
+with the cells and nets that it expected to touch. The findings below were fixed in the patched specification, the
+interface and the method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan said that at level 3 every request carries hint 3, and also that a held member keeps its hint. A
+       member of a set registered at level 2 and held while new sets are empty is issued with hint 2 after the level
+       has reached 3, and a request held on the port by ``pf_ready`` cannot change its hint at all.
+     - serious
+     - The specification fixes the hint at the edge that registers a candidate into the set. Held members and requests
+       in the skid buffer keep theirs, so only requests picked from a set registered at level 3 carry 3.
+     - ``contention_hint``: held set and skid buffer across a level change
+   * - E2
+     - The interface rows named stages instead of edges. A one-cycle pulse of backpressure 3 reaches a candidate in
+       stage 5 only after the level has fallen again, while a row said that such a candidate takes the new level.
+     - minor
+     - One rule, in the specification's insertion hint, by edges. A candidate registered at edge n has hint 3 when the
+       level register held 3 between edges n - 1 and n. The interface row refers to it.
+     - ``contention_hint``: one-cycle pulses at each offset
+   * - E3
+     - Signatures from patterns whose bits of one index are fully correlated make every wide equality compare read 1,
+       so the patch could take the wrong filter entry's compare as an input that the base already has.
+     - serious
+     - Correlated patterns flip each bit with a small probability of its own, so compares of different registers
+       differ. The patch is simulated again with new patterns before it is applied. The ECO's sign-off compares the
+       layout's own netlist with the patched synthesis (equiv) and with the patched RTL (rtl).
+     - ``eco-patch-bad``, and equiv and rtl in the ECO's sign-off
+   * - E4
+     - The patched synthesis has no scan, so a comparison of scan-in, scan-enable, clock-gate test-enable pins and
+       scan-out ports would rewire them to constants and cut the chains.
+     - serious
+     - These pins and ports are neither compared nor swept. Cells that drive them stay live, and the layout stage
+       stops if a cell that it is to remove still drives a pin.
+     - scan shift through every chain of the ECO layout
+   * - E5
+     - A sweep of every cell without a load would remove tap, fill and decap cells.
+     - minor
+     - Only cells that lose their last load through the patch are swept, and physical cells are never named.
+     - frozen placement in the ECO's sign-off
+   * - E6
+     - The frozen comparison fails on the swept cells and on any cell that repair adds or resizes, and the plan gave
+       bounds only for the added cells.
+     - minor
+     - The goals come from the derived patch before the run, and the frozen exceptions name the patch's own cells.
+       The stage stops if any other cell moves or changes size.
+     - goals and frozen in the ECO's sign-off
+   * - E7
+     - The plan did not state the state of the slots, the set, the skid buffer and the level register after a reset
+       at level 3.
+     - minor
+     - The interface states that reset clears them all, so the first candidates after reset take the hint of the level
+       registered after it.
+     - ``contention_hint``: core reset at level 3
+   * - E8
+     - The rule was stated in several places in different words.
+     - minor
+     - It is stated once, in the specification, and the interface refers to it.
+     - text of the patched specification and interface

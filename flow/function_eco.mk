@@ -8,15 +8,14 @@ ECO_SYNTH := $(ECO)/flow
 ECO_PATCH := $(ECO)/patch
 ECO_LAYOUT := $(ECO)/layout
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.sv model/macros/*.v)) doc/specification.rst doc/interface.rst design.json
 ECO_LIBS = $(sort $(foreach flavour,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_*.lib*)))
 ECO_CONFIG := signoff/prefetch_coordinator_eco.toml
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_LAYOUT) HANDOFF_RUN=eco NETLIST=$(ECO_LAYOUT)/final.v \
            -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.gds
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-final eco-handoff eco-bench eco-bench-frozen eco-own-checks \
-        eco-patch-bad eco-moved-bad eco-signoff
+.PHONY: eco-sources eco-synth eco-patch eco-layout eco-final eco-handoff eco-bench eco-bench-hint eco-bench-frozen eco-bench-hint-patched eco-bench-hint-frozen eco-own-checks \
+        eco-patch-bad eco-moved-bad eco-remove-bad eco-signoff eco-ci
 
 # patched copy of the sources
 eco-sources: $(ECO_SRC)/design.json
@@ -25,9 +24,11 @@ $(ECO)/src.sum: FORCE
 $(ECO_SRC)/design.json: $(ECO)/src.sum
 	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
 
-# The sub-make rewrites synth.v only when the patched RTL's content changed.
+# The sub-make rewrites synth.v only when the patched RTL's content changed. The copy's file list is read when the
+# copy exists, in the order that make's sort gives the base.
 eco-synth: $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory BUILD=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL)" $(ECO_SYNTH)/synth.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO_SYNTH) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+	    $(ECO_SYNTH)/synth.odb
 $(ECO_SYNTH)/synth.v: eco-synth
 	@test -f $@
 
@@ -67,3 +68,79 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb
 
 eco-handoff: $(ECO_LAYOUT)/final.gds
 	$(ECO_MAKE) $(ECO_LAYOUT)/handoff/SHA256SUMS
+
+# The layout stage must stop when legalization moves a base cell (a tap cell left SUGGESTED on a flop, as in the
+# hold-buffer stage's case) and when the patch removes a cell that still drives a pin (the first rewired register).
+ECO_CASES := $(ECO)/cases
+eco-moved-bad: $(ECO_PATCH)/patch.txt
+	rm -rf $(ECO_CASES)/moved && mkdir -p $(ECO_CASES)/moved
+	ln -s $(abspath $(VIEWS)) $(ECO_CASES)/moved/views
+	CASE=moved DATABASE=$(BUILD)/final.odb OUTPUT=$(ECO_CASES)/moved/base.odb ENDPOINTS=$(ECO_CASES)/moved/endpoints.txt \
+	    $(OPENROAD) tests/cases/hold_buffer_cases.tcl
+	! BUILD=$(ECO_CASES)/moved BASE_DB=$(ECO_CASES)/moved/base.odb PATCH=$(ECO_PATCH)/patch.txt \
+	    $(OPENROAD) flow/function_eco.tcl > $(ECO_CASES)/moved.log 2>&1
+	grep -q "cells of the base moved or changed size while the new cells were legalized" $(ECO_CASES)/moved.log
+eco-remove-bad: $(ECO_PATCH)/patch.txt
+	rm -rf $(ECO_CASES)/remove && mkdir -p $(ECO_CASES)/remove
+	ln -s $(abspath $(VIEWS)) $(ECO_CASES)/remove/views
+	{ cat $(ECO_PATCH)/patch.txt; awk '$$1 == "rewire" { print "remove", $$2; exit }' $(ECO_PATCH)/patch.txt; } \
+	    > $(ECO_CASES)/remove/patch.txt
+	grep -q '^remove ' $(ECO_CASES)/remove/patch.txt
+	! BUILD=$(ECO_CASES)/remove BASE_DB=$(BUILD)/final.odb PATCH=$(ECO_CASES)/remove/patch.txt \
+	    $(OPENROAD) flow/function_eco.tcl > $(ECO_CASES)/remove.log 2>&1
+	grep -q "is to be removed but drives" $(ECO_CASES)/remove.log
+
+# The patch check must reject a spoiled patch.
+eco-patch-bad: $(ECO_PATCH)/patch.txt
+	@mkdir -p $(ECO_CASES)
+	python3 tests/cases/eco_patch_bad.py --base $(BUILD)/final.v --new $(ECO_SYNTH)/synth.v --patch $(ECO_PATCH)/patch.txt \
+	    --liberty $(ECO_LIBS) $(VIEW_LIBS) --out $(ECO_CASES)/patch > $(ECO_CASES)/patch.log 2>&1
+
+# own checks on the ECO layout, as on the base, and the ECO stage's own cases
+ECO_OWN_CHECKS := check-floorplan-final clock-report-final vt-mix vt-mix-bad channel-cells channel-cells-bad scan-shift \
+                  scan-shift-bad four-state four-state-bad check-views check-views-bad check-views-hold-bad check-views-tree-bad
+eco-own-checks: $(ECO_LAYOUT)/final.gds
+	$(MAKE) -j1 --no-print-directory -k eco-handoff eco-bench-hint eco-bench-frozen eco-patch-bad eco-moved-bad eco-remove-bad; status=$$?; \
+	    $(ECO_MAKE) -o $(ECO_LAYOUT)/handoff/SHA256SUMS -k $(ECO_OWN_CHECKS) && exit $$status
+
+# The ECO's sign-off on its own configuration, after its views, since rebuilt compares the committed release views
+# with them.
+eco-signoff: $(ECO_LAYOUT)/final.gds
+	$(MAKE) -j1 --no-print-directory eco-handoff; views=$$?; \
+	    signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/prefetch_coordinator_eco; \
+	    status=$$?; $(MAKE) -j1 --no-print-directory -k eco-own-checks && [ $$views -eq 0 ] && exit $$status
+
+# continuous integration of the ECO: its sources, design description and testbench on the patched copy
+eco-ci: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) -j $(BENCH_JOBS) --only lock,design,bench --out build/signoff/eco_ci
+
+# the patched bench on the patched RTL, with the contention hint run
+eco-bench: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) -j $(BENCH_JOBS) --only bench --out build/signoff/eco_bench
+
+# The contention hint run alone, through signoff's bench with a configuration written here, so that the simulator,
+# its options and the cell models are those of sign-off. A design file lists at most twelve runs, so the ECO's
+# configuration holds the run as an extra bench, which its bench check does not run. On the patched RTL the run
+# must pass, and on the frozen RTL, with the patched bench and model, it must fail on its own hint check.
+ECO_HINT_RTL_patched = $(ECO_SRC)/rtl
+ECO_HINT_RTL_frozen = rtl
+ECO_HINT_EXPECT_patched := ^BENCH PASS
+ECO_HINT_EXPECT_frozen := ^BENCH FAIL contention_hint: hint
+eco-bench-hint: eco-bench-hint-patched
+eco-bench-frozen: eco-bench-hint-frozen
+eco-bench-hint-patched eco-bench-hint-frozen: eco-bench-hint-%: $(ECO_SRC)/design.json
+	rm -rf $(ECO)/hint_$*
+	mkdir -p $(ECO)/hint_$*
+	cp -r $(ECO_SRC) $(ECO)/hint_$*/src
+	rm -r $(ECO)/hint_$*/src/rtl
+	cp -r $(ECO_HINT_RTL_$*) $(ECO)/hint_$*/src/rtl
+	sed -i 's#"$(ECO_SRC)/#"$(ECO)/hint_$*/src/#' $(ECO)/hint_$*/src/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = sys.argv[2:]; \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO)/hint_$*/src/design.json +test=contention_hint
+	sed 's#^design = .*#design = "$(ECO)/hint_$*/src/design.json"#' $(ECO_CONFIG) | \
+	    awk '/^\[\[extra_bench\]\]/ { skip = 1 } /^$$/ { skip = 0 } !skip' > $(ECO)/hint_$*/bench.toml
+	! grep -q extra_bench $(ECO)/hint_$*/bench.toml
+	signoff run $(ECO)/hint_$*/bench.toml -j 4 --only bench --out $(ECO)/hint_$*/signoff > $(ECO)/hint_$*/signoff.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|ERROR) |^ +fail ' $(ECO)/hint_$*/signoff.log; \
+	    test $$status -eq $(if $(filter frozen,$*),1,0)
+	grep -m1 '$(ECO_HINT_EXPECT_$*)' '$(ECO)/hint_$*/signoff/bench/run.test=contention_hint.log'

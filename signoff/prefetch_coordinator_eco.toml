@@ -11,6 +11,15 @@ synth = "build/eco/flow/synth.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
 
+# The contention hint run of the patched testbench. The design file holds the twelve runs of the locked testbench,
+# the most that a design file may list, so the new run is a bench of its own.
+[[extra_bench]]
+top = "prefetch_coordinator_tb"
+files = ["build/eco/src/model/prefetch_model.sv", "build/eco/src/tb/ring_checker.sv", "build/eco/src/tb/request_checker.sv",
+         "build/eco/src/tb/prefetch_coordinator_tb.sv"]
+plusargs = ["+test=contention_hint"]
+timescale = "1ns/1ps"
+
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

@@ -2,7 +2,7 @@
 #   moved: the first tap cell is marked SUGGESTED and set on top of the flop. Only PLACED cells are locked, so
 #          legalization moves it. A tap cell is taken because global routing stops on a logic cell that is not
 #          placed (GRT-0010) before any buffer goes in.
-#   count: the flop is marked dont_touch, so insert_buffer cannot split its net.
+#   count: nothing is spoiled. The case runs a copy of the stage that buffers the endpoint twice.
 source flow/setup.tcl
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -37,8 +37,7 @@ switch $::env(CASE) {
         puts "hold_buffer_cases: [$tap getName] is SUGGESTED at [$tap getLocation], on the flop of $endpoint"
     }
     count {
-        $flop setDoNotTouch 1
-        puts "hold_buffer_cases: [$flop getName] is dont_touch"
+        puts "hold_buffer_cases: $endpoint is listed once"
     }
     default {
         error "unknown case $::env(CASE)"
