@@ -354,12 +354,9 @@ counters-guard-bad:
 # on the final layout. Every check runs even when an earlier one fails.
 OWN_CHECKS := check-floorplan check-floorplan-final check-floorplan-bad clock-report-final clock-report-bad clock-report-hold-bad clock-leaves-bad vt-mix vt-mix-bad \
               channel-cells channel-cells-bad scan-shift scan-shift-bad four-state four-state-bad eco-bad detail-gate-bad \
-              reroute-bad eco-buffer-bad eco-buffer-moved-bad counters-guard-bad
+              reroute-bad eco-buffer-bad eco-buffer-moved-bad eco-buffer-count-bad counters-guard-bad
 .PHONY: signoff base-signoff own-checks
 own-checks: $(OWN_CHECKS)
-# Bad cases that fail because no input is known to reach their rule. They run in every sign-off run and are
-# reported, but do not decide it.
-LISTED_MISSES := eco-buffer-count-bad
 # The hand-off views are built first, since sign-off compares the committed release views with them.
 # `make release` is the same run with sign-off's release bars, under which nothing may stay open.
 SIGNOFF_ARGS ?=
@@ -370,18 +367,21 @@ signoff: final
 base-signoff: final
 	$(MAKE) -j1 handoff; views=$$?; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/prefetch_coordinator; \
-	    status=$$?; $(MAKE) -j1 -k $(LISTED_MISSES) || echo "listed misses, failed as listed: $(LISTED_MISSES)"; \
+	    status=$$?; \
 	    $(MAKE) -j1 -k own-checks check-views check-views-bad check-views-hold-bad check-views-tree-bad && [ $$views -eq 0 ] && exit $$status
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 # The release views are copies of the hand-off views of the release run, committed so that the integrator
-# has them without a run; each file names its generator in its header.
+# has them without a run; each file names its generator in its header. release/ holds the ECO's views, and
+# release/v1.2/ those of the base layout.
 RELEASE_VIEWS := prefetch_coordinator.lef prefetch_coordinator_ss.lib prefetch_coordinator_ss_min.lib prefetch_coordinator_ff.lib \
                  prefetch_coordinator_ff_min.lib clock_report.txt
 release-views: $(HANDOFF)/SHA256SUMS
-	mkdir -p release
-	cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) release/
+	$(MAKE) -j1 --no-print-directory eco-handoff
+	mkdir -p release/v1.2
+	cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) release/v1.2/
+	cp $(addprefix $(ECO_LAYOUT)/handoff/,$(RELEASE_VIEWS)) release/
 
 # the test command of continuous integration
 # The bench runs beside the flow to global placement, on 6 threads against the flow's 8.

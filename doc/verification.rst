@@ -84,8 +84,8 @@ target                               what is checked                            
                                      buffers; no other cell moves while they    the database does not hold,
                                      are legalized; one cell added for each     ``eco-buffer-moved-bad``: a tap cell
                                      endpoint; no marker or unrouted net        left SUGGESTED on the listed flop,
-                                                                                and ``eco-buffer-count-bad``: the
-                                                                                listed flop marked dont_touch
+                                                                                and ``eco-buffer-count-bad``: a copy
+                                                                                of the stage that buffers twice
 ``check-views``                      ports of LEF, Liberty and netlist equal    ``check-views-bad``: an abstract
                                      the RTL top's; LEF size equals the frozen  with an M3 obstruction in the
                                      die; keep-out open on M1 to M4; Liberty    keep-out; ``check-views-hold-bad``:
@@ -159,11 +159,10 @@ pin of the first placed scan flop. ``make eco-buffer-moved-bad`` also marks the 
 on that flop. Only PLACED cells are locked, so legalization moves the tap cell, and on route-13's database the apply
 step stopped with "PHY_EDGE_ROW_795_2_Right_0 moved while the buffers were legalized". A logic cell cannot be used,
 because global routing stops first on any cell with signal pins that is not placed (GRT-0010).
-``make eco-buffer-count-bad`` marks the flop dont_touch instead. On route-13's database insert_buffer refused the pin
-with RSZ-3017 and the stage stopped before the count rule, so the case fails and that rule has still not been seen to
-fail. In every trial insert_buffer added one cell or raised an error, and a pin listed twice was given two buffers, so
-no input is known that reaches the rule. The case is a listed miss: ``make signoff`` runs it after sign-off and
-reports its failure, but it does not decide the run.
+The count rule has no spoiled input that reaches it: in every trial insert_buffer added one cell or raised an error.
+``make eco-buffer-count-bad`` therefore runs a copy of the stage, written by ``tests/cases/second_buffer.py``, that
+buffers its first endpoint twice. On the eco.odb of run rebuild-1 the copy stopped with "1 buffers
+asked for, 2 cells added, 0 removed", so the rule has been seen to fail. The case is one of ``make own-checks``.
 
 The tree builder leaves a few registers far from every cluster on a net that also drives leaf buffers. On route-2
 these included both flops of the core reset synchronizer, whose clock pins then saw 140 ps of slew. The tree stage

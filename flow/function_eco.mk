@@ -11,8 +11,9 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.sv model/macros/*.v)) doc/specification.rst doc/interface.rst design.json
 ECO_LIBS = $(sort $(foreach flavour,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_*.lib*)))
 ECO_CONFIG := signoff/prefetch_coordinator_eco.toml
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_LAYOUT) HANDOFF_RUN=eco NETLIST=$(ECO_LAYOUT)/final.v \
-           -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.gds
+ECO_STREAM = $(MAKE) --no-print-directory BUILD=$(ECO_LAYOUT) HANDOFF_RUN=eco NETLIST=$(ECO_LAYOUT)/final.v \
+             -o $(ECO_LAYOUT)/final.odb
+ECO_MAKE = $(ECO_STREAM) -o $(ECO_LAYOUT)/final.gds
 
 .PHONY: eco-sources eco-synth eco-patch eco-layout eco-final eco-handoff eco-bench eco-bench-hint eco-bench-frozen eco-bench-hint-patched eco-bench-hint-frozen eco-own-checks \
         eco-patch-bad eco-moved-bad eco-remove-bad eco-signoff eco-ci
@@ -58,15 +59,15 @@ $(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/eco.sum
 
 # fill, netlist and GDS, with the base's stream step
 ECO_DEF := $(ECO_LAYOUT)/orfs/results/asap7/prefetch_coordinator/base/6_final.def
-eco-final: $(ECO_LAYOUT)/final.gds
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco_route.odb flow/function_eco_final.tcl
 	@mkdir -p $(dir $(ECO_DEF))
 	BUILD=$(ECO_LAYOUT) FINAL_DEF=$(ECO_DEF) $(OPENROAD) flow/function_eco_final.tcl 2>&1 | $(TIMESTAMP) | \
 	    tee $(ECO_LAYOUT)/final.log; test $${PIPESTATUS[0]} -eq 0
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb
-	$(ECO_MAKE) $@
+# The stream step is the base's rule, run by a sub-make on the ECO's folder.
+eco-final: $(ECO_LAYOUT)/final.odb
+	$(ECO_STREAM) $(ECO_LAYOUT)/final.gds
 
-eco-handoff: $(ECO_LAYOUT)/final.gds
+eco-handoff: eco-final
 	$(ECO_MAKE) $(ECO_LAYOUT)/handoff/SHA256SUMS
 
 # The layout stage must stop when legalization moves a base cell (a tap cell left SUGGESTED on a flop, as in the
@@ -99,13 +100,13 @@ eco-patch-bad: $(ECO_PATCH)/patch.txt
 # own checks on the ECO layout, as on the base, and the ECO stage's own cases
 ECO_OWN_CHECKS := check-floorplan-final clock-report-final vt-mix vt-mix-bad channel-cells channel-cells-bad scan-shift \
                   scan-shift-bad four-state four-state-bad check-views check-views-bad check-views-hold-bad check-views-tree-bad
-eco-own-checks: $(ECO_LAYOUT)/final.gds
+eco-own-checks: eco-final
 	$(MAKE) -j1 --no-print-directory -k eco-handoff eco-bench-hint eco-bench-frozen eco-patch-bad eco-moved-bad eco-remove-bad; status=$$?; \
 	    $(ECO_MAKE) -o $(ECO_LAYOUT)/handoff/SHA256SUMS -k $(ECO_OWN_CHECKS) && exit $$status
 
 # The ECO's sign-off on its own configuration, after its views, since rebuilt compares the committed release views
 # with them.
-eco-signoff: $(ECO_LAYOUT)/final.gds
+eco-signoff: eco-final
 	$(MAKE) -j1 --no-print-directory eco-handoff; views=$$?; \
 	    signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/prefetch_coordinator_eco; \
 	    status=$$?; $(MAKE) -j1 --no-print-directory -k eco-own-checks && [ $$views -eq 0 ] && exit $$status

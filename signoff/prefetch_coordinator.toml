@@ -24,11 +24,11 @@ min = 0.00225
 # The release views: copies of the hand-off views of the release run (make release-views), each naming its
 # generator in its header
 [[rebuilt]]
-committed = "release/prefetch_coordinator.lef"
+committed = "release/v1.2/prefetch_coordinator.lef"
 built = "build/flow/handoff/prefetch_coordinator.lef"
 [[rebuilt]]
-committed = "release/prefetch_coordinator_*.lib"
+committed = "release/v1.2/prefetch_coordinator_*.lib"
 built = "build/flow/handoff/prefetch_coordinator_*.lib"
 [[rebuilt]]
-committed = "release/clock_report.txt"
+committed = "release/v1.2/clock_report.txt"
 built = "build/flow/handoff/clock_report.txt"

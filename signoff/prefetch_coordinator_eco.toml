@@ -20,11 +20,32 @@ files = ["build/eco/src/model/prefetch_model.sv", "build/eco/src/tb/ring_checker
 plusargs = ["+test=contention_hint"]
 timescale = "1ns/1ps"
 
+# The patch only adds cells, so no cell of the start needs an exception.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO adds the cells of the patch and removes the base cells that it leaves without a load"
+
+# The ECO's own targets, from the patch that flow/eco_patch.py derived before the layout stage: one NOR2 and eight
+# AO21 cells, no cell removed, resized or moved, and 27 nets whose pins change (9 new, 18 that gain a pin).
+[[goal]]
+figure = "cells_added"
+max = 9
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 27
 
 # release 1.2 goals, kept by the ECO
 [[goal]]

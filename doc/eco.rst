@@ -1,0 +1,60 @@
+Insertion hint ECO
+==================
+
+Release 1.3 changes one function of release 1.2 as an ECO on release 1.2's final layout. While the contention level is
+3, every request picked from a set registered at that level is issued with ``pf_hint`` = 3 (distant re-reference),
+whatever its engine's accuracy level and the dueling selector. Shadow-tag insertions, set dueling, accuracy
+measurement, issue rate, latency and the filter are unchanged. The rule, with the edges at which a change of the level
+takes effect, is given in the patched specification (Usefulness tracker, Insertion hint), and the outcomes where a
+level change meets a candidate in flight, a held set or a reset are given in the patched interface (Request port,
+cases).
+
+What changed
+------------
+
+The change is one patch, ``eco/insertion_hint.patch``. ``make eco-sources`` applies it to a copy of the frozen
+sources in ``build/eco/src``, so that ``rtl/``, ``tb/``, ``model/`` and the documents of release 1.2 stay as they are
+and ``make`` still rebuilds release 1.2's layout.
+
+=========================  ==================================================================================
+file                       change
+=========================  ==================================================================================
+``issue_throttle.sv``      output ``contention_distant``, the decode of the registered contention level 3
+``candidate_arbiter.sv``   the stage-7 hint of every slot is 3 while ``contention_distant`` is 1
+``prefetch_coordinator``   the new signal between the two
+``prefetch_model.sv``      the same rule, on the model's registered contention level
+``prefetch_coordinator_tb`` the ``contention_hint`` run
+``specification.rst``      the insertion hint and the throttle paragraph
+``interface.rst``          two cases of the request port
+=========================  ==================================================================================
+
+No register is added or removed, so the scan chains, the clock tree and the register names are those of release 1.2.
+
+Method
+------
+
+The ECO runs on release 1.2's final database (``build/flow/final.odb``), in these stages.
+
+1. Synthesis. The patched RTL is synthesized with the base's flow settings (``make eco-synth``, ``build/eco/flow``).
+2. Netlist patch. ``flow/eco_patch.py`` compares the base's final netlist with the patched synthesis by random
+   simulation. Registers, macro outputs and input ports are matched by name and given equal values in both netlists,
+   with patterns of three kinds: uniform, bits of one index correlated with a small flip probability of their own,
+   and every source following one shared word. A net matches only with an equal signature and the same set of source
+   registers. Endpoints whose signature differs are changed. Each is first tried as one gate over its old data net
+   and at most two nets that the base already has, and otherwise the new cone is copied back to the nets that
+   match. Scan-in, scan-enable and clock-gate test pins and the scan ports are neither compared nor swept. The patch
+   is simulated again with a new seed before it is written.
+3. Layout. ``flow/function_eco.tcl`` adds the patch's cells and nets to the database, rewires the changed endpoints
+   and removes the cells that the patch leaves without a load. Each new cell starts at the centre of the pins on its
+   nets, fill under it is taken out, and it is legalized with every other cell locked. The stage stops if any other
+   cell moved or changed size. Every net whose pins changed loses its wires, and the router routes those nets with
+   the rest of the layout in place.
+4. Timing. ``flow/function_eco_check.tcl`` extracts the routed layout and stops on a setup miss at SS or a hold miss
+   at FF, with the port budgets that a fast-only session takes, as the base's hold-buffer stage does.
+5. Fill, netlist and GDS. ``flow/function_eco_final.tcl`` fills the opened spots, and the GDS is streamed by the
+   base's rule.
+
+The ECO has its own sign-off configuration, ``signoff/prefetch_coordinator_eco.toml``, with the same locked limits,
+the patched copy's design file and the patched synthesis as ``files.synth``. Its ``[frozen]`` table starts from
+release 1.2's final database and keeps ports, pins, pin order, outline, clock tree and placement. Its goals bound the
+cells added, removed, resized and moved and the nets rerouted by what the patch needs.

@@ -85,7 +85,7 @@ gatesim`, 24 of 24).
 |---|---|
 | hold margin at FF | +4.4 ps at FF (release-3). The repair stage swaps for hold to 4 ps since 6f518fa; release-3's first sign-off (signoff-13) read +2.0 ps at a macro write-data input under the old margin of 2 ps. The worst hold paths are macro inputs, whose 70 ps hold binds at FF (design review C1) |
 | scan inputs' hold in the views | closed: +38.92 ps at FF in the view check of release-3's first views (release-2: -1.83 ps), because each chain is now led by an earliest-clocked flop. The view check fails any port group's hold under the hand-off budget (bad case `check-views-hold-bad`). The view check inside the release make also failed the scan group's setup at SS (-472.23 ps), which is negative by design; the rule was narrowed to hold in a7d70b1 |
-| hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. In `make own-checks`, `eco-buffer-bad` (an endpoint the database does not hold) and `eco-buffer-moved-bad` (a tap cell left SUGGESTED, which legalization moves) each stop the apply step with their own error on route-13. The cell-count rule has never been seen to fail. Its case, `eco-buffer-count-bad`, stops on RSZ-3017 before the rule, because no input is known that makes insert_buffer add other than one cell. It is a listed miss, which every `make signoff` runs and reports without letting it decide the run |
+| hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. In `make own-checks`, `eco-buffer-bad` (an endpoint the database does not hold) and `eco-buffer-moved-bad` (a tap cell left SUGGESTED, which legalization moves) each stop the apply step with their own error on route-13. No spoiled input reaches the cell-count rule, so `eco-buffer-count-bad` runs a copy of the stage that buffers one endpoint twice, and on rebuild-1's database it stopped with "1 buffers asked for, 2 cells added, 0 removed" |
 | counters run's guard | the counters run fails unless its reads of `ISSUED` include 0000_ffff and 0001_0000. `make counters-guard-bad` (in `make own-checks`) runs it on a testbench copy whose first read falls past the carry, and the guard stops it. No input is known in which a step of two requests skips 0000_ffff, the case that the guard's comment names. The run adds 67,433 cycles, so the twelve runs now take 210,707 cycles and every gate-level repeat about half as long again as in release-2's sign-off |
 | DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-3's GDS (signoff-15, drc-6, drc-7) and on release-2's with 0 markers, and the windows that no draw took are not checked |
 | hold repair time at global route | 9.2 minutes on one thread in release-3 (952 endpoints, 1,323 buffers), against 27.6 minutes in release-2 (3,411 endpoints, 3,547 buffers) |
