@@ -58,3 +58,29 @@ The ECO has its own sign-off configuration, ``signoff/prefetch_coordinator_eco.t
 the patched copy's design file and the patched synthesis as ``files.synth``. Its ``[frozen]`` table starts from
 release 1.2's final database and keeps ports, pins, pin order, outline, clock tree and placement. Its goals bound the
 cells added, removed, resized and moved and the nets rerouted by what the patch needs.
+
+Frozen comparison and figures
+-----------------------------
+
+Run eco-1 made the ECO on rebuild-1, a build of release 1.2 that equals release-3 (runs/release4.rst). The patch
+takes one NOR2 of the two inverted contention-level outputs and, for each slot, an AO21 that sets the old data of
+``set_hint_low`` when the slot survives at level 3. A copy of the patched synthesis's own cones would have taken 33
+cells and removed 25. Sign-off of the ECO's configuration (signoff-19) kept ports, pins, pin order, outline, clock
+tree and placement with no exception.
+
+====================================  ==========================  ==========================
+figure                                release-3 (signoff-18)      eco-1 (signoff-19)
+====================================  ==========================  ==========================
+cells added, removed, resized, moved  n/a                         9, 0, 0, 0
+nets rerouted                         n/a                         79 (goal 27, missed)
+placed cells                          55,855                      55,864
+setup at SS, TT, FF (function)        +16.4, +159.9, +224.2 ps    +16.0, +160.5, +223.1 ps
+hold at SS, TT, FF                    +27.4, +15.2, +4.4 ps       +27.4, +15.3, +4.2 ps
+clock insertion and skew at SS        317.9 ps, 44.9 ps           318.3 ps, 44.3 ps
+workload power, clock network         92.28 mW, 5.08 mW           92.29 mW, 5.08 mW
+IR drop, DRC, LVS                     0.79%, 0, clean             0.79%, 0, clean
+====================================  ==========================  ==========================
+
+The router rerouted 52 nets whose pins did not change, because it rips up neighbours of the new wires while it clears
+their markers. Among them are clock trunks, which moved insertion and skew by under 1 ps while the tree's cells,
+places and sinks stayed. That goal stands in ``signoff/pending``, so the ECO is not signed off.

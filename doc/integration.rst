@@ -10,6 +10,16 @@ at a hold margin of 4 ps (6f518fa). Its clock, scan and view-check figures on th
 pins, grid and abstract are unchanged from route-13 (release 1.1), and release-3's abstract is byte-equal to
 route-13's, so the figures that name route-13 hold for release 1.2 as well.
 
+Release 1.3 is the insertion hint ECO (doc/eco.rst) of release 1.2's layout, made on rebuild-1, a build of release 1.2
+that equals release-3. Its views are in ``release/`` and release 1.2's in ``release/v1.2``. The outline, pins, grid
+and clock tree are unchanged, and the abstract differs only in its comment. The port's function changes for
+``pf_hint`` alone. While the contention level is 3, every request picked from a set registered at that level carries
+hint 3, whatever its engine's accuracy level and the dueling selector, so the miss queue should insert such lines at
+distant re-reference. A request picked from a set registered before the level reached 3 keeps hint 2 or 3 by the rule
+of release 1.2, and one registered at level 3 keeps 3 after the level falls. The hint follows the ``dq_occupancy`` and
+``mem_backpressure`` samples of two edges before the set is registered. Hints are still only 2 or 3, and
+``pf_valid``, ``pf_addr`` and ``pf_engine``, issue rate and latency are as in release 1.2.
+
 Address mapping
 ---------------
 

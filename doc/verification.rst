@@ -221,3 +221,45 @@ behaviour.
 
 Each simulation prints one line per chain or output and a final PASS or FAIL line. It exits non-zero on a failure, a
 missing file or tool, a simulator error, or a time-out (300 s per step).
+
+Insertion hint ECO
+------------------
+
+The ECO of release 1.3 has its own configuration, ``signoff/prefetch_coordinator_eco.toml``, which includes the same
+locked limits and the settings file that it shares with the base. Its bench, gate-level runs, coverage, mutants,
+equivalence and rtl checks run on the patched copy of the sources (``make eco-sources``) and on the patched synthesis.
+The design file keeps the twelve runs of the locked testbench, which pass on the patched RTL with the patched model.
+
+The new run, ``+test=contention_hint``, is written from the patched specification. It logs the contention level at
+every edge and the edge that registers each directed candidate into the set, and checks every shown hint against the
+rule. Its cases are steady level 3 from occupancy and from backpressure, level changes and one-cycle pulses at every
+offset from the record, the same sweep with a mask that bars low levels, sets held by ``pf_ready`` and by the window
+credit across a change in both directions, the skid buffer across a change, a core reset at level 3, and shadow
+insertions and the selector under contention. A design file lists at most twelve runs, so the run is an extra bench
+of the ECO's configuration. Sign-off's bench check does not run an extra bench, and its coverage and mutants count it
+except under the release bars. ``make eco-bench-hint`` therefore runs it alone through sign-off's bench on the patched
+RTL, where it passes, and ``make eco-bench-frozen`` on the frozen RTL with the patched bench and model, where it
+stops with "BENCH FAIL contention_hint: hint 2 for 006107b60 from engine 0 registered at edge 902, expected 3 (level
+3 at edge 900) at edge 903". Both are part of ``make ci`` and of the ECO's own checks. No mutant of the default and
+seed 2 draws fell in the changed lines, and 17 mutants made by hand in the decode, the hint value and the held and
+skid hints were each caught by the run.
+
+The ECO's own checks run on its layout as on the base's: floorplan and scan on the final layout, the clock report,
+Vt mix, channel cells, scan shift through every chain, the four-state reset simulation and the view check, each with
+its bad-input case. The ECO's stages have cases of their own:
+
+==========================  ==========================================  ==========================================
+target                      rule                                        bad input
+==========================  ==========================================  ==========================================
+``eco-patch-bad``           the patch, applied to the base netlist,     a patch with one pin moved to another
+                            equals the patched synthesis at every       net
+                            endpoint in a new simulation
+``eco-moved-bad``           no base cell moves or changes size while    a tap cell left SUGGESTED one unit off
+                            the new cells are legalized                 its site
+``eco-remove-bad``          a removed cell drives no pin                a patch that removes the first rewired
+                                                                        register
+==========================  ==========================================  ==========================================
+
+The patch derivation's random patterns do not reach endpoints that rarely change: 44 endpoints toggled in fewer than
+16 of 4,096 patterns, and a change to a wide compare against a constant could be missed there. The equivalence check
+of the ECO's sign-off, which compares the layout's netlist with the patched synthesis, closes that gap.

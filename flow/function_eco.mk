@@ -70,14 +70,13 @@ eco-final: $(ECO_LAYOUT)/final.odb
 eco-handoff: eco-final
 	$(ECO_MAKE) $(ECO_LAYOUT)/handoff/SHA256SUMS
 
-# The layout stage must stop when legalization moves a base cell (a tap cell left SUGGESTED on a flop, as in the
-# hold-buffer stage's case) and when the patch removes a cell that still drives a pin (the first rewired register).
+# The layout stage must stop when legalization moves a base cell (a tap cell left SUGGESTED one unit off its site)
+# and when the patch removes a cell that still drives a pin (the first rewired register).
 ECO_CASES := $(ECO)/cases
 eco-moved-bad: $(ECO_PATCH)/patch.txt
 	rm -rf $(ECO_CASES)/moved && mkdir -p $(ECO_CASES)/moved
 	ln -s $(abspath $(VIEWS)) $(ECO_CASES)/moved/views
-	CASE=moved DATABASE=$(BUILD)/final.odb OUTPUT=$(ECO_CASES)/moved/base.odb ENDPOINTS=$(ECO_CASES)/moved/endpoints.txt \
-	    $(OPENROAD) tests/cases/hold_buffer_cases.tcl
+	DATABASE=$(BUILD)/final.odb OUTPUT=$(ECO_CASES)/moved/base.odb $(OPENROAD) tests/cases/nudged_tap.tcl
 	! BUILD=$(ECO_CASES)/moved BASE_DB=$(ECO_CASES)/moved/base.odb PATCH=$(ECO_PATCH)/patch.txt \
 	    $(OPENROAD) flow/function_eco.tcl > $(ECO_CASES)/moved.log 2>&1
 	grep -q "cells of the base moved or changed size while the new cells were legalized" $(ECO_CASES)/moved.log

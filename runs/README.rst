@@ -162,6 +162,16 @@ drc-6       sign-off   ``--only drc --seed     n/a       n/a       n/a       n/a
             DRC        4`` on release-3                                                      other windows
 drc-7       sign-off   ``--only drc --seed     n/a       n/a       n/a       n/a       n/a   0 judged markers in 125
             DRC        5`` on release-3                                                      other windows
+rebuild-1   GDS        ``make final`` from     +16.4     0         +4.4 ps   n/a       0     release-3's layout again on
+                       an empty build on                                                     a new machine, 55,855 placed
+                       b2d723f                                                               cells, views byte-equal
+signoff-18  sign-off   ``--release`` on        +16.4     0         +4.4 ps   n/a       0     SIGNOFF PASS under the
+            run        rebuild-1                                                             release bars, 30 checks
+eco-1       ECO        insertion hint ECO on   +16.0     0         +4.2 ps   n/a       0     9 cells added, 55,864
+                       rebuild-1's final                                                     placed; 79 nets rerouted
+                       database                                                              against 27
+signoff-19  sign-off   ``--record`` on eco-1   +16.0     0         +4.2 ps   n/a       0     SIGNOFF OPEN, 29 checks
+            run                                                                              passed, nets_rerouted open
 ==========  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
@@ -183,7 +193,8 @@ gr-trial-2, place-trial-1 to -4), ``route8.rst`` (strip trials, ci-split, route-
 signoff-7 and own-checks-3), ``route9.rst`` (eco-trial-1, tree-trial-1, route-9, signoff-8), ``route10.rst``
 (root-trial-1, route-10, signoff-9, route-11, eco-trial-2 and release-1), ``route12.rst`` (route-12, route-13,
 signoff-10, signoff-11 and signoff-12) and ``release2.rst`` (release-2, drc-4 and drc-5), ``tree_trials.rst`` (t1 to t9) and ``release3.rst`` (release-3,
-signoff-13 to signoff-17, drc-6, drc-7 and views-2). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+signoff-13 to signoff-17, drc-6, drc-7 and views-2) and ``release4.rst`` (rebuild-1, signoff-18, eco-1 and
+signoff-19). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
 placement trials on its scan database, beside route-6.
 
 Continuous integration

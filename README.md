@@ -15,6 +15,37 @@ beside the arbiter (blue), and the north-east keep-out in red. Stacked macros st
 
 ## Status
 
+Release 1.3 is the insertion hint ECO (doc/eco.rst): while the contention level is 3, every request picked from a set
+registered at that level is issued with `pf_hint` = 3. It was made as an ECO on rebuild-1, a build of release 1.2 on
+this machine that equals release-3 and passed sign-off under the release bars again (signoff-18). The patch adds one
+NOR2 and eight AO21 cells, removes, resizes and moves none, and passes every sign-off check of its own configuration
+(signoff-19: 29 passed, equivalence and rtl included) but one goal. The router rerouted 79 nets where the patch
+changed the pins of 27, so the `nets_rerouted` goal stands in `signoff/pending`, and release 1.3 is **not signed
+off**: signoff-19 ended in SIGNOFF OPEN. `make release` was not run in a clean clone for it. The ECO's stages, its
+sign-off and the own checks of both layouts were run target by target on rebuild-1's build (runs/release4.rst).
+
+| target (release 1.3) | limit | measured | run |
+|---|---|---|---|
+| ECO sign-off | SIGNOFF PASS under the release bars | SIGNOFF OPEN, 29 checks passed, `goals` open on `nets_rerouted`; not run under the release bars | eco-1 (signoff-19) |
+| base sign-off | SIGNOFF PASS as release-3 | SIGNOFF PASS under the release bars, 30 checks, record 18 of 18 | rebuild-1 (signoff-18) |
+| frozen | ports, pins, pin order, outline, clock tree and placement kept | all six kept, with no exception | eco-1 (signoff-19) |
+| cells added, removed, resized, moved | at most 9, 0, 0, 0 (from the patch) | 9, 0, 0, 0 | eco-1 (signoff-19) |
+| nets rerouted | at most 27 (from the patch) | 79, **missed** | eco-1 (signoff-19) |
+| new bench run | fails on the frozen RTL, passes on the patched RTL | fails with its hint check on the frozen RTL, passes on the patched RTL | `make eco-bench-frozen`, `make eco-bench-hint` |
+| core clock, setup | 1.111 ns, met at SS, TT, FF | +16.0 ps at SS, +160.5 ps at TT, +223.1 ps at FF | eco-1 (signoff-19) |
+| scan shift setup | met | +5,466.2 ps at SS, +5,599.5 ps at TT, +5,662.1 ps at FF | eco-1 (signoff-19) |
+| hold, both modes | met; at least +2.3 ps at FF | +27.4 ps at SS, +15.3 ps at TT, +4.2 ps at FF | eco-1 (signoff-19) |
+| clock skew and insertion | at most 80 ps and 350 ps | skew 44.3 ps at SS and 33.7 ps at FF, insertion 318.3 ps at SS | eco-1 (own clock report) |
+| clock slew at sinks | at most 60 ps | 29.6 ps | eco-1 (signoff-19) |
+| issue rate, latency | 100 per 100 cycles, at most 9 cycles | 100, 8 | eco-1 (signoff-19) |
+| power, clock network power | at most 97.0 and 9.2 mW | 92.3 mW and 5.1 mW at TT | eco-1 (signoff-19) |
+| static IR drop | 2% per rail | 0.79% (5.52 mV) | eco-1 (signoff-19) |
+| DRC, LVS | no class beyond a stock block's; clean | 0 judged markers on the default draw; clean | eco-1 (signoff-19) |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | eco-1 (signoff-19) |
+| line and branch coverage | 90% | 100% and 100% | eco-1 (signoff-19) |
+
+Release 1.2, below, is unchanged in `release/v1.2` and rebuilt by `make final`.
+
 Release 1.2 is run release-3: `make release` in a clean clone of 4174ccb with an empty build folder, then the
 repair stage again with a hold margin of 4 ps (6f518fa) on the same build, and sign-off under the release bars (run
 signoff-14) on 1d28cc5 (tag `v1.2`), which ended in **SIGNOFF PASS** with 30 checks passed and `signoff/pending`
@@ -62,6 +93,7 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 | 1.0 | release-1 | 42ab19d | route-10 | SIGNOFF PASS; clock insertion 353.2 ps at SS against 350 in the own clock report, missed |
 | 1.1 | release-2 | e84a845, tag `v1.1` | route-13 | SIGNOFF PASS, every own check passing, `signoff/pending` empty |
 | 1.2 | release-3 | 1d28cc5, tag `v1.2` | release-3 | SIGNOFF PASS under the release bars (signoff-14; signoff-16 on a59a705 with signoff-15's record; signoff-17 on 657fc64 with views-2's views), every own check passing, `signoff/pending` empty |
+| 1.3 | eco-1 | a905084 | eco-1 on rebuild-1 | not signed off: SIGNOFF OPEN (signoff-19) on `nets_rerouted`, every other check passing |
 
 Release 1.2 sizes the leaf buffers of the clock trees and their drivers net by net (mostly ``BUFx4f`` in place of
 ``BUFx24``), stitches the scan chains again in the tree's order once it is built, leads each chain with one of the
@@ -83,6 +115,9 @@ gatesim`, 24 of 24).
 
 | item | state |
 |---|---|
+| ECO's rerouted nets | open: 79 nets rerouted against the 27 whose pins the patch changes (eco-1, signoff-19). The detailed router rips up 52 neighbours of the new wires, the clock trunks among them. One attempt was made; the next is to route the changed nets in a scratch session in which every other net is special, and splice their wiring into the patched layout |
+| ECO's bench run in sign-off | the design file holds the locked testbench's twelve runs, the most that sign-off takes, so `contention_hint` is an extra bench of the ECO's configuration. Sign-off's bench check does not run it, and its coverage and mutants count it except under the release bars. `make eco-bench-hint` and `make eco-bench-frozen` (in `make ci`) run it alone through sign-off's bench |
+| release 1.3 in a clean clone | not run. Rebuild-1 ran `make final` in this checkout from an empty build folder, and the ECO's stages, its sign-off and both layouts' own checks were run on that build target by target |
 | hold margin at FF | +4.4 ps at FF (release-3). The repair stage swaps for hold to 4 ps since 6f518fa; release-3's first sign-off (signoff-13) read +2.0 ps at a macro write-data input under the old margin of 2 ps. The worst hold paths are macro inputs, whose 70 ps hold binds at FF (design review C1) |
 | scan inputs' hold in the views | closed: +38.92 ps at FF in the view check of release-3's first views (release-2: -1.83 ps), because each chain is now led by an earliest-clocked flop. The view check fails any port group's hold under the hand-off budget (bad case `check-views-hold-bad`). The view check inside the release make also failed the scan group's setup at SS (-472.23 ps), which is negative by design; the rule was narrowed to hold in a7d70b1 |
 | hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. In `make own-checks`, `eco-buffer-bad` (an endpoint the database does not hold) and `eco-buffer-moved-bad` (a tap cell left SUGGESTED, which legalization moves) each stop the apply step with their own error on route-13. No spoiled input reaches the cell-count rule, so `eco-buffer-count-bad` runs a copy of the stage that buffers one endpoint twice, and on rebuild-1's database it stopped with "1 buffers asked for, 2 cells added, 0 removed" |
@@ -116,7 +151,8 @@ wrote, and the floorplan is built from it.
 | `scripts/` | floorplan and scan check, clock report, Vt mix, channel check, gate-level scan-shift and four-state simulations, view check, abstract and pin table, layout picture |
 | `tests/cases/` | crafted bad inputs that each of the project's own checks must reject |
 | `tests/proofs/` | equivalence proofs of the mutants that no test can catch, with the cell models, arbiter product and shell steps they share in `common/` |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `eco/` | the patch of the insertion hint ECO to the RTL, model, testbench, specification and interface |
+| `signoff/` | sign-off configurations of the base and of the ECO, their shared settings, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, verification and sign-off |
 | `runs/` | run table, run records, report excerpts |
 
@@ -132,7 +168,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus
 It runs the model's own check, `signoff run --only lock,design,bench,coverage,mutants` and the equivalence proofs of
 the mutant survivors, each with its check on a wrong design (`make proofs`), beside the flow from synthesis through global placement and
 legalization (`make global`, which fails on an unconstrained endpoint), then the floorplan and scan check with its
-bad-input case, and `signoff run --early` on that legal placement. The repair at placement and the later stages run
+bad-input case, and `signoff run --early` on that legal placement. For the ECO it applies the patch to a copy of the sources and runs
+`signoff run --only lock,design,bench` on the ECO's configuration, with `make eco-bench-hint` and `make eco-bench-frozen`. The repair at placement and the later stages run
 only in `make final`. `.ci/run` calls it on a clean checkout.
 
 `make signoff` rebuilds the block from the sources to the GDS (`make final`: synthesis, floorplan, grid, scan,
@@ -148,6 +185,10 @@ the release run's abstract, timing models and clock report into `release/`, wher
 them with what the run builds. The hand-off stops if the clock report fails, after it has written every view but
 the GDS copy and SHA256SUMS. On route-13 it completed, and the view check ran inside `make signoff` and passed
 (largest model-versus-flat difference 0.59 ps).
+
+`make signoff` then builds the ECO on the final layout (`make eco-sources`, `eco-synth`, `eco-patch`, `eco-layout`,
+`eco-final`, doc/eco.rst) beside the base's sign-off, with its own hand-off, sign-off and own checks
+(`make eco-signoff`). `make release-views` copies the ECO's views into `release/` and the base's into `release/v1.2`.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `route`, `global-repair`, `detail`, `final`, `eco`, `eco-buffer`, `handoff`,
 `picture`, `clock-report`, `model`, `bench`. A stage reruns when the content of its inputs changes. `NUM_CORES` (8)
