@@ -72,29 +72,29 @@ eco-handoff: eco-final
 
 # The layout stage must stop when legalization moves a base cell (a tap cell left SUGGESTED one unit off its site)
 # and when the patch removes a cell that still drives a pin (the first rewired register).
-ECO_CASES := $(ECO)/cases
+ECO_STAGE_CASES := $(ECO)/cases
 eco-moved-bad: $(ECO_PATCH)/patch.txt
-	rm -rf $(ECO_CASES)/moved && mkdir -p $(ECO_CASES)/moved
-	ln -s $(abspath $(VIEWS)) $(ECO_CASES)/moved/views
-	DATABASE=$(BUILD)/final.odb OUTPUT=$(ECO_CASES)/moved/base.odb $(OPENROAD) tests/cases/nudged_tap.tcl
-	! BUILD=$(ECO_CASES)/moved BASE_DB=$(ECO_CASES)/moved/base.odb PATCH=$(ECO_PATCH)/patch.txt \
-	    $(OPENROAD) flow/function_eco.tcl > $(ECO_CASES)/moved.log 2>&1
-	grep -q "cells of the base moved or changed size while the new cells were legalized" $(ECO_CASES)/moved.log
+	rm -rf $(ECO_STAGE_CASES)/moved && mkdir -p $(ECO_STAGE_CASES)/moved
+	ln -s $(abspath $(VIEWS)) $(ECO_STAGE_CASES)/moved/views
+	DATABASE=$(BUILD)/final.odb OUTPUT=$(ECO_STAGE_CASES)/moved/base.odb $(OPENROAD) tests/cases/nudged_tap.tcl
+	! BUILD=$(ECO_STAGE_CASES)/moved BASE_DB=$(ECO_STAGE_CASES)/moved/base.odb PATCH=$(ECO_PATCH)/patch.txt \
+	    $(OPENROAD) flow/function_eco.tcl > $(ECO_STAGE_CASES)/moved.log 2>&1
+	grep -q "cells of the base moved or changed size while the new cells were legalized" $(ECO_STAGE_CASES)/moved.log
 eco-remove-bad: $(ECO_PATCH)/patch.txt
-	rm -rf $(ECO_CASES)/remove && mkdir -p $(ECO_CASES)/remove
-	ln -s $(abspath $(VIEWS)) $(ECO_CASES)/remove/views
+	rm -rf $(ECO_STAGE_CASES)/remove && mkdir -p $(ECO_STAGE_CASES)/remove
+	ln -s $(abspath $(VIEWS)) $(ECO_STAGE_CASES)/remove/views
 	{ cat $(ECO_PATCH)/patch.txt; awk '$$1 == "rewire" { print "remove", $$2; exit }' $(ECO_PATCH)/patch.txt; } \
-	    > $(ECO_CASES)/remove/patch.txt
-	grep -q '^remove ' $(ECO_CASES)/remove/patch.txt
-	! BUILD=$(ECO_CASES)/remove BASE_DB=$(BUILD)/final.odb PATCH=$(ECO_CASES)/remove/patch.txt \
-	    $(OPENROAD) flow/function_eco.tcl > $(ECO_CASES)/remove.log 2>&1
-	grep -q "is to be removed but drives" $(ECO_CASES)/remove.log
+	    > $(ECO_STAGE_CASES)/remove/patch.txt
+	grep -q '^remove ' $(ECO_STAGE_CASES)/remove/patch.txt
+	! BUILD=$(ECO_STAGE_CASES)/remove BASE_DB=$(BUILD)/final.odb PATCH=$(ECO_STAGE_CASES)/remove/patch.txt \
+	    $(OPENROAD) flow/function_eco.tcl > $(ECO_STAGE_CASES)/remove.log 2>&1
+	grep -q "is to be removed but drives" $(ECO_STAGE_CASES)/remove.log
 
 # The patch check must reject a spoiled patch.
 eco-patch-bad: $(ECO_PATCH)/patch.txt
-	@mkdir -p $(ECO_CASES)
+	@mkdir -p $(ECO_STAGE_CASES)
 	python3 tests/cases/eco_patch_bad.py --base $(BUILD)/final.v --new $(ECO_SYNTH)/synth.v --patch $(ECO_PATCH)/patch.txt \
-	    --liberty $(ECO_LIBS) $(VIEW_LIBS) --out $(ECO_CASES)/patch > $(ECO_CASES)/patch.log 2>&1
+	    --liberty $(ECO_LIBS) $(VIEW_LIBS) --out $(ECO_STAGE_CASES)/patch > $(ECO_STAGE_CASES)/patch.log 2>&1
 
 # own checks on the ECO layout, as on the base, and the ECO stage's own cases
 ECO_OWN_CHECKS := check-floorplan-final clock-report-final vt-mix vt-mix-bad channel-cells channel-cells-bad scan-shift \

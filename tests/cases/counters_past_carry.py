@@ -55,8 +55,15 @@ clock_gate.write_text(CLOCK_GATE)
 # sources as the sign-off builds them
 design = json.loads(Path("design.json").read_text())
 config = tomllib.loads(Path("signoff/prefetch_coordinator.toml").read_text())
+included = config.get("include", [])
+included = [included] if isinstance(included, str) else included
+macros = config.get("macro", [])
+for name in included:
+    macros += tomllib.loads(Path(name).read_text()).get("macro", [])
+if not macros:
+    sys.exit("signoff/prefetch_coordinator.toml and its included files name no macro")
 bench = design["bench"]
-models = [model for macro in config["macro"] for model in macro["model"]]
+models = [model for macro in macros for model in macro["model"]]
 bench_files = [str(copy) if name == BENCH else name for name in bench["files"]]
 if str(copy) not in bench_files:
     sys.exit(f"design.json: {BENCH} is not among the bench files")
