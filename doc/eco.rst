@@ -16,17 +16,17 @@ The change is one patch, ``eco/insertion_hint.patch``. ``make eco-sources`` appl
 sources in ``build/eco/src``, so that ``rtl/``, ``tb/``, ``model/`` and the documents of release 1.2 stay as they are
 and ``make`` still rebuilds release 1.2's layout.
 
-=========================  ==================================================================================
-file                       change
-=========================  ==================================================================================
-``issue_throttle.sv``      output ``contention_distant``, the decode of the registered contention level 3
-``candidate_arbiter.sv``   the stage-7 hint of every slot is 3 while ``contention_distant`` is 1
-``prefetch_coordinator``   the new signal between the two
-``prefetch_model.sv``      the same rule, on the model's registered contention level
-``prefetch_coordinator_tb`` the ``contention_hint`` run
-``specification.rst``      the insertion hint and the throttle paragraph
-``interface.rst``          two cases of the request port
-=========================  ==================================================================================
+============================  ==================================================================================
+file                          change
+============================  ==================================================================================
+``issue_throttle.sv``         output ``contention_distant``, the decode of the registered contention level 3
+``candidate_arbiter.sv``      the stage-7 hint of every slot is 3 while ``contention_distant`` is 1
+``prefetch_coordinator``      the new signal between the two
+``prefetch_model.sv``         the same rule, on the model's registered contention level
+``prefetch_coordinator_tb``   the ``contention_hint`` run
+``specification.rst``         the insertion hint and the throttle paragraph
+``interface.rst``             two cases of the request port
+============================  ==================================================================================
 
 No register is added or removed, so the scan chains, the clock tree and the register names are those of release 1.2.
 

@@ -233,6 +233,10 @@ ci-23  f126104     nothing; ORFS's synthesis now runs serially, after CI on c3c5
                    failed in 248 s with two Yosys runs in one folder
 ci-24  d622269     nothing; the hand-off's clock tree paths and the view check's      10 min 51 s
                    tree rule
+ci-25  a905084     the own checks of both layouts and the ECO's sign-off (up to 14    21 min 38 s
+                   threads); the ECO's lock, design and bench and its two hint runs
+                   in CI for the first time
+ci-26  1fa7146     nothing                                                            18 min 51 s
 =====  ==========  =================================================================  ==============================
 
 The flow's placement stage sets the time: 14 to 18 minutes of the total, against 3 to 4 minutes of synthesis and 2.5 of

@@ -75,6 +75,20 @@ clock trunks are among them: insertion at SS moved from 317.9 to 318.3 ps and sk
 tree's cells, places and sinks stayed as they were. The ``nets_rerouted`` goal of 27 is missed, and it stands in
 ``signoff/pending``.
 
+Own checks
+----------
+
+On eco-1, the floorplan and scan check, the clock report (2,492 hold buffers, 2.25%), Vt mix (SLVT 3.72% of 55,853
+cells), channel cells, scan shift through every chain, the four-state reset simulation and the view check passed, as
+did each bad-input case, ``eco-bench-hint``, ``eco-bench-frozen``, ``eco-patch-bad`` and ``eco-remove-bad``.
+``eco-moved-bad`` failed there: its first spoiled database set a tap cell on a flop, and with every neighbour locked
+legalization stopped with DPL-0036 before the stage's own rule. The case now sets the tap cell one unit off its site,
+and the stage then stopped with "cells of the base moved or changed size while the new cells were legalized".
+
+On rebuild-1, ``make own-checks`` and the view checks passed but for ``counters-guard-bad``, whose script still read
+the macro models from the base configuration, which now includes them from its settings file. With the script
+reading the included files, the case failed its bench as it should on its own run.
+
 Not done
 --------
 

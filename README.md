@@ -124,7 +124,7 @@ gatesim`, 24 of 24).
 | counters run's guard | the counters run fails unless its reads of `ISSUED` include 0000_ffff and 0001_0000. `make counters-guard-bad` (in `make own-checks`) runs it on a testbench copy whose first read falls past the carry, and the guard stops it. No input is known in which a step of two requests skips 0000_ffff, the case that the guard's comment names. The run adds 67,433 cycles, so the twelve runs now take 210,707 cycles and every gate-level repeat about half as long again as in release-2's sign-off |
 | DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-3's GDS (signoff-15, drc-6, drc-7) and on release-2's with 0 markers, and the windows that no draw took are not checked |
 | hold repair time at global route | 9.2 minutes on one thread in release-3 (952 endpoints, 1,323 buffers), against 27.6 minutes in release-2 (3,411 endpoints, 3,547 buffers) |
-| CI time | met: 10 min 51 s in ci-24 on d622269; 10 min 20 s in ci-23 on f126104; 9 min 58 s in ci-22 on efa36ef, beside release-3's global route; 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
+| CI time | met: 18 min 51 s in ci-26 on 1fa7146, nothing beside it, with the ECO's lock, design and bench and its two hint runs added; 21 min 38 s in ci-25 on a905084, beside own checks of both layouts; earlier: 10 min 51 s in ci-24 on d622269; 10 min 20 s in ci-23 on f126104; 9 min 58 s in ci-22 on efa36ef, beside release-3's global route; 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
 | models' clock tree paths | closed in release-3's views after the tag (views-2, signoff-17): `write_timing_model` wrote the pin arrival of the sink that it chose by latency, so the FF model's latest rising `clk` path read 158.5 ps for a history macro whose latency is 198.5, and the SS model's earliest falling one 195.8 for 235.8. `flow/handoff.tcl` now writes each sink's latency (`flow/tree_paths.tcl`), the views in `release/` were written again from release-3's build (nothing else in them moved), and the view check compares the eight values of each model with the flat run (bad case `check-views-tree-bad`) |
 | CI on c3c5baa | failed after 248 s: ORFS's rule for `1_2_yosys.v` and `1_2_yosys.sdc` names two outputs without grouping them, so under CI's `make -j 4` two Yosys runs shared one work folder and one read the other's half-written `mem.json`. ORFS now runs with `-j1` (f126104), and ci-23 passed on that commit. Earlier CI runs passed with the same race |
 | duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body. The proofs share their cell models, arbiter product, pipeline checks and shell steps in `tests/proofs/common`, but their miters still repeat each engine's port list for its two copies and the cut banks of each engine, which `duplicates` lists as 126 pairs against 836d211 with the three proofs of the last draws (137 before the common folder, for fewer proofs). The record_reset and clock_gates proofs both prove the same arbiter product, with other solvers |
