@@ -116,9 +116,10 @@ level is the larger of ``mem_backpressure`` and the highest level whose threshol
 thresholds out of order are allowed (with t1 above t2, an occupancy between them gives level 2).
 
 At the rated clocks (900 MHz and 250 MHz), a write reaches the core within 8 ring cycles plus 4 core cycles of its third
-beat, and a counter read returns a value at most 8 ring cycles plus 4 core cycles old. While the core is in reset, and
-until the core first loads its snapshot after a reset, ``STATUS.stale`` reads 1 and the counters read as they were last
-copied. After a ring reset the read-only registers read as their reset values until the next copy.
+beat, or of edge k + 1 if the core is in reset then, and a counter read returns a value at most 8 ring cycles plus 4
+core cycles old. While the core is in reset, and until the core first loads its snapshot after a reset, ``STATUS.stale``
+reads 1 and the counters read as they were last copied. After a ring reset the read-only registers read as their reset
+values until the next copy.
 
 Where requests meet
 -------------------
@@ -199,8 +200,9 @@ its reset pin high.
    * - a ring read during a core reset
      - Returns the last snapshot copied, with ``STATUS.stale`` = 1 once the core's reset has reached the snapshot.
    * - a ring write during a core reset
-     - Taken by the ring domain, and reaches the core after the reset. After every core reset the core works with the
-       reset values of all read-write registers until the next transfer, at most 8 ring cycles plus 4 core cycles later.
+     - Taken by the ring domain, and reaches the core after the reset, possibly after a transfer that still carries the
+       values from before it. After every core reset the core works with the reset values of all read-write registers
+       until the next transfer, at most 8 ring cycles plus 4 core cycles later.
    * - a ring reset while a configuration transfer is in flight
      - The core can still complete that transfer with the values written before the reset. The reset values reach it
        at the next transfer.

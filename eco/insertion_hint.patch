@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b1f78a8..867d464 100644
+index ac5aebe..ed3b48e 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -150,6 +150,16 @@ its reset pin high.
+@@ -151,6 +151,16 @@ its reset pin high.
     * - the throttle mask or an engine's accuracy level changes while its candidates wait in stage 8
       - The mask is applied once, in stage 7. A member of the new or the held set keeps the rank key and hint that it had
         in stage 7 and can still be picked.
