@@ -62,7 +62,14 @@ The ECO runs on release 1.2's final database (``build/flow/final.odb``), in thes
    cell moved or changed size. Every net whose pins changed loses its wires. While the router routes those nets,
    every other routed net is held (``flow/held_wires.tcl``): it is made special, with a special-wire copy of each of
    its shapes, so that the router takes its wires as fixed shapes and routes around them. The copies are then removed,
-   and the stage stops if a held net's own wire changed.
+   and the stage stops if a held net's own wire changed. The router does not judge every rule between its new wires
+   and special ones (corner spacing on M2 and M3 among them), so its own marker count is not taken as the result.
+   ``flow/function_eco_clean.tcl`` then works in rounds, each step in a session of its own: it checks the rules
+   around every free net (the changed nets, then those that earlier markers named) with every net regular, and a
+   marker that names a free net makes the nets that it names free; the router then routes again with every other net
+   held, the free nets' wires kept, so that it mends them where they break a rule with each other. The route is
+   finished at the first check with no marker on a free net, and the stage stops if the fourth check still has one.
+   A marker between two held nets is release 1.2's, since held wires are proven unchanged.
 4. Timing. ``flow/function_eco_check.tcl`` extracts the routed layout and stops on a setup miss at SS, a hold miss
    at FF, with the port budgets that a fast-only session takes, as the base's hold-buffer stage does, or a handshake
    level over its bound (``constraints/handshake.sdc``).

@@ -70,8 +70,15 @@ $(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/eco.sum
 	BUILD=$(ECO_LAYOUT) BASE_DB=$(BUILD)/final.odb PATCH=$(ECO_PATCH)/layout.txt NUM_CORES=$(DETAIL_CORES) \
 	    openroad -no_init -no_splash -threads $(DETAIL_CORES) -exit flow/function_eco.tcl 2>&1 | $(TIMESTAMP) | \
 	    tee $(ECO_LAYOUT)/eco.log; test $${PIPESTATUS[0]} -eq 0
-	BUILD=$(ECO_LAYOUT) NUM_CORES=$(DETAIL_CORES) openroad -no_init -no_splash -threads $(DETAIL_CORES) -exit \
-	    flow/function_eco_clean.tcl 2>&1 | $(TIMESTAMP) | tee $(ECO_LAYOUT)/eco_clean.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(ECO_LAYOUT)/eco_clean.log $(ECO_LAYOUT)/eco_free.txt $(ECO_LAYOUT)/eco_clean_*
+	for round in 1 2 3 4; do \
+	    for step in check route; do \
+	        test $$step = route && test -f $@ && break 2; \
+	        BUILD=$(ECO_LAYOUT) ROUND=$$round STEP=$$step NUM_CORES=$(DETAIL_CORES) openroad -no_init -no_splash \
+	            -threads $(DETAIL_CORES) -exit flow/function_eco_clean.tcl 2>&1 | $(TIMESTAMP) | \
+	            tee -a $(ECO_LAYOUT)/eco_clean.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	    done; \
+	done; test -f $@
 	BUILD=$(ECO_LAYOUT) PATCH=$(ECO_PATCH)/layout.txt $(OPENROAD) flow/function_eco_check.tcl 2>&1 | $(TIMESTAMP) | \
 	    tee $(ECO_LAYOUT)/eco_check.log; test $${PIPESTATUS[0]} -eq 0
 
