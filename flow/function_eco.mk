@@ -86,9 +86,12 @@ $(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/eco.sum
 ECO_DEF := $(ECO_LAYOUT)/orfs/results/asap7/prefetch_coordinator/base/6_final.def
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco_route.odb flow/function_eco_final.tcl
 	@mkdir -p $(dir $(ECO_DEF))
+	rm -f $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/handoff/SHA256SUMS
 	BUILD=$(ECO_LAYOUT) FINAL_DEF=$(ECO_DEF) $(OPENROAD) flow/function_eco_final.tcl 2>&1 | $(TIMESTAMP) | \
 	    tee $(ECO_LAYOUT)/final.log; test $${PIPESTATUS[0]} -eq 0
-# The stream step is the base's rule, run by a sub-make on the ECO's folder.
+# The stream step is the base's rule, run by a sub-make on the ECO's folder. The sub-makes take the ECO's final.odb
+# and, for the views, its GDS as old (-o), so that they do not run the base's rules for them; the GDS and the views'
+# checksum list are therefore removed whenever final.odb is written.
 eco-final: $(ECO_LAYOUT)/final.odb
 	$(ECO_STREAM) $(ECO_LAYOUT)/final.gds
 
