@@ -84,28 +84,24 @@ cells added, removed, resized and moved and the nets rerouted by what the patch 
 Frozen comparison and figures
 -----------------------------
 
-Run eco-1 made the ECO on rebuild-1 with a free route of the changed nets (runs/release4.rst). Run eco-2 made it on
-rebuild-2, a build of release 1.2 that equals release-3, with the handshake mend and the held route, and clean-2
-cleared the held route's one short (runs/release5.rst). Both kept ports, pins, pin order, outline, clock tree and
+Run eco-3 made the ECO on rebuild-2, a build of release 1.2 that equals release-3, with the handshake mend, the held
+route and the clean step's rounds (runs/release6.rst). It kept ports, pins, pin order, outline, clock tree and
 placement with no exception.
 
-====================================  ==========================  ==========================  ==========================
-figure                                release-3 / rebuild-2       eco-1 (signoff-19)          eco-2 (signoff-21)
-====================================  ==========================  ==========================  ==========================
-cells added, removed, resized, moved  n/a                         9, 0, 0, 0                  9, 0, 0, 0
-nets rerouted                         n/a                         79 (goal 27, missed)        30 (goal 29, missed)
-routing and DRC markers               0                           0                           6 corner spacing, failed
-setup at SS (function)                +16.4 ps                    +16.0 ps                    +16.2 ps
-hold at FF                            +4.4 ps                     +4.2 ps                     +4.4 ps
-clock insertion and skew at SS        317.9 ps, 44.9 ps           318.3 ps, 44.3 ps           317.9 ps, 44.9 ps
-workload power                        92.28 mW                    92.29 mW                    92.29 mW
-counters' acknowledge level           -97.9 ps (rebuild-2)        not bounded                 +120.2 ps
-====================================  ==========================  ==========================  ==========================
+====================================  ==========================  ================================================
+figure                                release-3 / rebuild-2       eco-3 (signoff-23)
+====================================  ==========================  ================================================
+cells added, removed, resized, moved  n/a                         9, 0, 0, 0
+nets rerouted                         n/a                         37 (goal 29, missed)
+routing and DRC markers               0                           0
+setup at SS (function)                +16.4 ps                    +16.2 ps
+hold at FF                            +4.4 ps                     +4.4 ps
+clock insertion and skew at SS        317.9 ps, 44.9 ps           317.9 ps, 44.9 ps
+workload power                        92.28 mW                    92.28 mW
+counters' acknowledge level           -97.9 ps (rebuild-2)        +120.2 ps
+====================================  ==========================  ================================================
 
-Eco-1's free route rerouted 52 nets whose pins did not change, the clock trunks among them. Eco-2's held route
-changed only the 29 nets of the patch and the mend, and clean-2 the held net of its one short. The held route takes
-held wires as fixed shapes, and the router does not judge corner spacing between its own wires and those, so sign-off
-found six corner-spacing markers between new and held wires on M2 and M3. A clean step that checked the rules with
-every net regular and routed again with the markers' nets free (clean-3, at b24ae8c) found the six markers but did
-not converge, so the stage's clean step (``flow/function_eco_clean.tcl``) is clean-2's, which clears the markers
-that the held route itself reports. The goals, routing and DRC stand in ``signoff/pending``.
+The held route changed the 29 nets of the patch and the mend. The clean step's checks with every net regular found
+a short and eight corner-spacing markers between those nets and held ones in its first two rounds, and left free the
+8 held nets that the markers named, which the router moved to clear them; the third check found none. These 8 nets
+make ``nets_rerouted`` 37 against the goal of 29, which stands in ``signoff/pending``; routing and DRC pass.

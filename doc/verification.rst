@@ -264,6 +264,11 @@ target                      rule                                        bad inpu
                             held route                                  held
 ==========================  ==========================================  ==========================================
 
+The clean step's rules check (``flow/function_eco_clean.tcl``) counts the markers that name a changed net with every
+net regular; on the held route's database of eco-2 and of eco-3 it found the short and the six corner-spacing markers
+that sign-off's routing check had found on eco-2. Its stop after a fourth check that still finds a marker was not run
+on a bad input.
+
 The guards of ``flow/handshake_mend.tcl`` (a level that still misses with its inverter on the flip-flop's net, a
 first stage driven by a cell that is no inverter) were not run on a bad input.
 

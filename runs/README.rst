@@ -182,6 +182,18 @@ eco-2       ECO        held route, mend and    +16.2     0         +4.4 ps   n/a
                        clean-2 on rebuild-2                                                  rerouted against 29
 signoff-21  sign-off   ``--record`` on eco-2   +16.2     0         +4.4 ps   n/a       6     SIGNOFF FAIL, 27 passed;
             run                                                                              corner spacing, goals
+eco-3       ECO        held route, mend and    +16.2     0         +4.4 ps   n/a       0     9 cells added; rules
+                       rules-check rounds on                                                 checked with every net
+                       rebuild-2                                                             regular, 3 rounds
+signoff-22  sign-off   ``--record`` on eco-3,  n/a       n/a       n/a       n/a       0     stopped: lvs failed on a
+            run        stopped                                                               stale GDS; routing passed
+drc-8       sign-off   ``--only drc`` on       n/a       n/a       n/a       n/a       0     0 judged markers in 125
+            DRC        eco-3's new GDS                                                       windows
+goals-1     sign-off   ``--only                n/a       n/a       n/a       n/a       n/a   37 nets rerouted against
+            goals      frozen,goals`` on                                                     29
+                       eco-3
+signoff-23  sign-off   ``--record`` on eco-3   +16.2     0         +4.4 ps   n/a       0     SIGNOFF OPEN, 29 passed;
+            run                                                                              nets_rerouted 37
 ==========  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
@@ -204,7 +216,8 @@ signoff-7 and own-checks-3), ``route9.rst`` (eco-trial-1, tree-trial-1, route-9,
 (root-trial-1, route-10, signoff-9, route-11, eco-trial-2 and release-1), ``route12.rst`` (route-12, route-13,
 signoff-10, signoff-11 and signoff-12) and ``release2.rst`` (release-2, drc-4 and drc-5), ``tree_trials.rst`` (t1 to t9) and ``release3.rst`` (release-3,
 signoff-13 to signoff-17, drc-6, drc-7 and views-2) and ``release4.rst`` (rebuild-1, signoff-18, eco-1 and
-signoff-19) and ``release5.rst`` (rebuild-2, signoff-20, eco-2, clean-1 to clean-3 and signoff-21). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+signoff-19) and ``release5.rst`` (rebuild-2, signoff-20, eco-2, clean-1 to clean-3 and signoff-21) and ``release6.rst`` (eco-3,
+signoff-22, drc-8, goals-1, signoff-23 and ci-30). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
 placement trials on its scan database, beside route-6.
 
 Continuous integration
@@ -270,4 +283,6 @@ on the global placement was the last step to end. Run ci-15, on 963c6fc with the
 passed in 15 min 41 s. The target of 20 minutes is met on both runs.
 
 Run ci-27, a clean clone of c6f8b27 under ``.ci/run`` with an empty home folder, passed in 16 min 9 s beside the
-ECO's sign-off (signoff-21). Run ci-28, a clean clone of b24ae8c, passed in 23 min 23 s beside clean-3's route.
+ECO's sign-off (signoff-21). Run ci-28, a clean clone of b24ae8c, passed in 23 min 23 s beside clean-3's route. Run
+ci-29, a clean clone of ab13b79, passed in 17 min 23 s. Run ci-30, a clean clone of 0dc96f2, passed in 20 min 34 s
+beside eco-3's views.

@@ -27,7 +27,7 @@ prefetch_coordinator_eco,hold_slack_ns,0.004383
 prefetch_coordinator_eco,max_delays_ns,15.361
 prefetch_coordinator_eco,period_ns,1.111
 prefetch_coordinator_eco,power_mw,92.2848
-prefetch_coordinator_eco,setup_slack_ns,0.016168
+prefetch_coordinator_eco,setup_slack_ns,0.016188
 prefetch_coordinator_eco,synth_cells,55676
 prefetch_coordinator_eco,timed_endpoints,33180
-prefetch_coordinator_eco,wire_length_um,527477
+prefetch_coordinator_eco,wire_length_um,527478

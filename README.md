@@ -19,32 +19,33 @@ Release 1.3 is the insertion hint ECO (doc/eco.rst): while the contention level 
 registered at that level is issued with `pf_hint` = 3. It also bounds the crossings' handshake levels by 250 ps each
 (specification, Register ring, Handshake timing; `constraints/handshake.sdc`), which sign-off reads in both modes for
 both configurations, and carries the mend of the one level that release 1.2's layout had over the bound. It was made
-as an ECO on rebuild-2, a build of release 1.2 on this machine whose views equal release-3's (runs/release5.rst).
+as an ECO on rebuild-2, a build of release 1.2 on this machine whose views equal release-3's (runs/release5.rst,
+runs/release6.rst).
 
-Release 1.3 is **not signed off**. On eco-2 (held route, with clean-2 for its one marker) sign-off ended in SIGNOFF
-FAIL (signoff-21, 27 checks passed): the router of the held route does not judge corner spacing between its new wires
-and the held ones, so six corner-spacing markers on M2 and M3 failed `routing` and `drc`, and one held neighbour was
-routed again, so `nets_rerouted` read 30 against 29. A third attempt (clean-3, at b24ae8c) checked the rules around
-the ECO's nets with every net regular and routed again with the nets of those markers left free; it found the six
-markers, but its route did not converge (58 markers after three iterations in 40 minutes) and was stopped. The stage
-is clean-2's again, and the three attempts' best figures stand in `signoff/pending`. Release 1.2's frozen layout misses the handshake bound by 97.9 ps
-(signoff-20), which `signoff/pending` lists for the base configuration.
+Release 1.3 is **not signed off**. On eco-3 sign-off ended in SIGNOFF OPEN (signoff-23, 29 checks passed, `routing`
+and `drc` among them) with one goal open: `nets_rerouted` reads 37 against the 29 nets of the patch and the mend. The
+router of the held route does not judge corner spacing between its new wires and held ones, so the stage checks the
+rules with every net regular after it and routes again with the nets that the markers name left free, until no marker
+names a free net (three rounds in eco-3). The 8 held nets that the markers named were moved, which makes the 37.
+Release 1.2's frozen layout misses the handshake bound by 97.9 ps (signoff-20), which `signoff/pending` lists for the
+base configuration. Clean-2's step, which release 1.3's layout no longer uses, is kept outside the build and CI as
+`flow/retired/function_eco_clean_2.tcl`; it runs in the ECO stage at ab13b79.
 
 | target (release 1.3) | limit | measured | run |
 |---|---|---|---|
-| ECO sign-off | SIGNOFF PASS under the release bars | SIGNOFF FAIL, 27 checks passed; `routing`, `drc` and `goals` failed | eco-2 (signoff-21) |
-| handshake levels | each at most 250 ps, clock-to-output and setup included | worst +91.0 ps of slack (configuration request); the counters' acknowledge +120.2 ps, from -97.9 ps on release 1.2's layout | eco-2 (own timing check), rebuild-2 (signoff-20) |
+| ECO sign-off | SIGNOFF PASS under the release bars | SIGNOFF OPEN, 29 checks passed; `goals` open on `nets_rerouted` | eco-3 (signoff-23) |
+| handshake levels | each at most 250 ps, clock-to-output and setup included | worst +91.0 ps of slack (configuration request); the counters' acknowledge +120.2 ps, from -97.9 ps on release 1.2's layout | eco-3 (own timing check), rebuild-2 (signoff-20) |
 | base sign-off | SIGNOFF PASS but for the handshake bound | 28 checks passed; `slack` failed only on the counters' acknowledge level, -97.9 ps in both modes, pending | rebuild-2 (signoff-20) |
-| frozen | ports, pins, pin order, outline, clock tree and placement kept | all six kept, with no exception | eco-2 (signoff-21) |
-| cells added, removed, resized, moved | at most 9, 0, 0, 0 (from the patch) | 9, 0, 0, 0 | eco-2 (signoff-21) |
-| nets rerouted | at most 29 (from the patch and the mend) | 30, **missed** (79 in eco-1) | eco-2 (signoff-21) |
-| routing and DRC | no marker; no class beyond a stock block's | 6 corner-spacing markers between new and held wires, **failed** | eco-2 (signoff-21) |
+| frozen | ports, pins, pin order, outline, clock tree and placement kept | all six kept, with no exception | eco-3 (signoff-23) |
+| cells added, removed, resized, moved | at most 9, 0, 0, 0 (from the patch) | 9, 0, 0, 0 | eco-3 (signoff-23) |
+| nets rerouted | at most 29 (from the patch and the mend) | 37, **missed**: the 8 held nets that the rules check's markers named were moved | eco-3 (signoff-23) |
+| routing and DRC | no marker; no class beyond a stock block's | no marker in `routing`; no judged marker in the deck's 125 windows | eco-3 (signoff-23) |
 | new bench run | fails on the frozen RTL, passes on the patched RTL | fails with its hint check on the frozen RTL, passes on the patched RTL | `make eco-bench-frozen`, `make eco-bench-hint` |
-| core clock, setup | 1.111 ns, met at SS, TT, FF | +16.2 ps at SS | eco-2 (signoff-21) |
-| hold, both modes | met; at least +2.3 ps at FF | +4.4 ps at FF | eco-2 (signoff-21) |
-| clock skew and insertion | at most 80 ps and 350 ps | skew 44.9 ps at SS and 34.0 ps at FF, insertion 317.9 ps at SS, as release-3 | eco-2 (own clock report) |
-| power | at most 97.0 mW | 92.3 mW at TT | eco-2 (signoff-21) |
-| static IR drop, LVS, equivalence, bench, gate-level, mutants, coverage | as release 1.2 | passed | eco-2 (signoff-21) |
+| core clock, setup | 1.111 ns, met at SS, TT, FF | +16.2 ps at SS | eco-3 (signoff-23) |
+| hold, both modes | met; at least +2.3 ps at FF | +4.4 ps at FF | eco-3 (signoff-23) |
+| clock skew and insertion | at most 80 ps and 350 ps | skew 44.9 ps at SS and 34.0 ps at FF, insertion 317.9 ps at SS, as release-3 | eco-3 (own clock report) |
+| power | at most 97.0 mW | 92.3 mW at TT | eco-3 (signoff-23) |
+| static IR drop, LVS, equivalence, bench, gate-level, mutants, coverage | as release 1.2 | passed | eco-3 (signoff-23) |
 
 Release 1.2, below, is unchanged in `release/v1.2` and rebuilt by `make final`.
 
@@ -95,7 +96,7 @@ Figures on the SRAMs rest on the kit's typical-only fakeram views, so they are e
 | 1.0 | release-1 | 42ab19d | route-10 | SIGNOFF PASS; clock insertion 353.2 ps at SS against 350 in the own clock report, missed |
 | 1.1 | release-2 | e84a845, tag `v1.1` | route-13 | SIGNOFF PASS, every own check passing, `signoff/pending` empty |
 | 1.2 | release-3 | 1d28cc5, tag `v1.2` | release-3 | SIGNOFF PASS under the release bars (signoff-14; signoff-16 on a59a705 with signoff-15's record; signoff-17 on 657fc64 with views-2's views), every own check passing, `signoff/pending` empty |
-| 1.3 | eco-2 | c6f8b27 (stage), records after it | eco-2 on rebuild-2 | not signed off: SIGNOFF FAIL (signoff-21) on `routing` and `drc` (six corner-spacing markers) and `nets_rerouted` (30 against 29); eco-1 on a905084 was SIGNOFF OPEN (signoff-19) on `nets_rerouted` (79 against 27) |
+| 1.3 | eco-3 | 0dc96f2 (stage), 7bc9b81 (GDS rule), records after them | eco-3 on rebuild-2 | not signed off: SIGNOFF OPEN (signoff-23) on `nets_rerouted` (37 against 29); eco-2 on c6f8b27 was SIGNOFF FAIL (signoff-21) on six corner-spacing markers, and eco-1 on a905084 SIGNOFF OPEN (signoff-19) on `nets_rerouted` (79 against 27) |
 
 Release 1.2 sizes the leaf buffers of the clock trees and their drivers net by net (mostly ``BUFx4f`` in place of
 ``BUFx24``), stitches the scan chains again in the tree's order once it is built, leads each chain with one of the
@@ -117,20 +118,20 @@ gatesim`, 24 of 24).
 
 | item | state |
 |---|---|
-| ECO's rerouted nets and routes | open. Eco-1's free route rerouted 79 nets against 27 (signoff-19). Eco-2 held every other routed net as special wires while the router routed the changed ones, and cleared its one short with the marker's held net left free (clean-2): 30 nets against the goal of 29 (the mend's 2 added), but the router does not judge corner spacing between its wires and special ones, and sign-off found six such markers (signoff-21). Clean-3 (the clean step at b24ae8c, outside the build now) checked the rules with every net regular, found the six markers and routed again with their 35 nets free, but did not converge (58 markers after three iterations, 40 minutes) and was stopped. Three attempts have missed the goal; the best figures are 79 nets with a clean route (eco-1) and 30 with six corner-spacing markers (eco-2). A free route of only the markers' neighbourhood, or a router that judges corner spacing against special wires, is left |
+| ECO's rerouted nets | open: 37 nets against the goal of 29 (eco-3, signoff-23). The held route's router does not judge corner spacing between its new wires and held ones, so the stage checks the rules with every net regular and routes again with the nets that markers name left free; in eco-3 that moved 8 held nets (a short and eight corner-spacing markers in two rounds). Routing and DRC come first and pass. The attempts at the goal: eco-1's free route (79 against 27, clean, signoff-19), eco-2's held route with clean-2 (30, six corner-spacing markers, signoff-21), clean-3 (rounds in one session, stopped) and eco-3. A held route that keeps new wires a corner spacing away from held corners (for example, obstructions over the held wires' corners near the changed nets) might reach 29; it was not tried |
 | handshake bound on release 1.2 | the counters' acknowledge level reads 329.9 ps against 250 (-97.9 ps in signoff-20, both modes), since release 1.2's layout stages did not read the bound; listed in `signoff/pending` for the base configuration, and mended in release 1.3 (+120.2 ps in eco-2's own timing check). The guards of `flow/handshake_mend.tcl` were not run on a bad input |
 | ECO's bench run in sign-off | the design file holds the locked testbench's twelve runs, the most that sign-off takes, so `contention_hint` is an extra bench of the ECO's configuration. Sign-off's bench check does not run it, and its coverage and mutants count it except under the release bars. `make eco-bench-hint` and `make eco-bench-frozen` (in `make ci`) run it alone through sign-off's bench |
-| release 1.3 in a clean clone | not run. Rebuild-2 ran `make final` in this checkout from an empty build folder, and the ECO's stages, its sign-off and the own checks were run on that build target by target; clean-2 and clean-3 ran by hand with the stage's command lines, after which the stage's content stamp was written again |
+| release 1.3 in a clean clone | not run. Rebuild-2 ran `make final` in this checkout from an empty build folder; eco-3's layout stage ran by make on that build, its GDS was streamed again by hand after the stream rule was mended (7bc9b81), and its views, sign-off and own checks ran target by target |
 | hold margin at FF | +4.4 ps at FF (release-3). The repair stage swaps for hold to 4 ps since 6f518fa; release-3's first sign-off (signoff-13) read +2.0 ps at a macro write-data input under the old margin of 2 ps. The worst hold paths are macro inputs, whose 70 ps hold binds at FF (design review C1) |
 | scan inputs' hold in the views | closed: +38.92 ps at FF in the view check of release-3's first views (release-2: -1.83 ps), because each chain is now led by an earliest-clocked flop. The view check fails any port group's hold under the hand-off budget (bad case `check-views-hold-bad`). The view check inside the release make also failed the scan group's setup at SS (-472.23 ps), which is negative by design; the rule was narrowed to hold in a7d70b1 |
 | hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. In `make own-checks`, `eco-buffer-bad` (an endpoint the database does not hold) and `eco-buffer-moved-bad` (a tap cell left SUGGESTED, which legalization moves) each stop the apply step with their own error on route-13. No spoiled input reaches the cell-count rule, so `eco-buffer-count-bad` runs a copy of the stage that buffers one endpoint twice, and on rebuild-1's database it stopped with "1 buffers asked for, 2 cells added, 0 removed" |
 | counters run's guard | the counters run fails unless its reads of `ISSUED` include 0000_ffff and 0001_0000. `make counters-guard-bad` (in `make own-checks`) runs it on a testbench copy whose first read falls past the carry, and the guard stops it. No input is known in which a step of two requests skips 0000_ffff, the case that the guard's comment names. The run adds 67,433 cycles, so the twelve runs now take 210,707 cycles and every gate-level repeat about half as long again as in release-2's sign-off |
 | DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-3's GDS (signoff-15, drc-6, drc-7) and on release-2's with 0 markers, and the windows that no draw took are not checked |
 | hold repair time at global route | 9.2 minutes on one thread in release-3 (952 endpoints, 1,323 buffers), against 27.6 minutes in release-2 (3,411 endpoints, 3,547 buffers) |
-| CI time | met: 23 min 23 s in ci-28 on b24ae8c (clean clone, empty home), beside clean-3's route; 16 min 9 s in ci-27 on c6f8b27 (clean clone, empty home), beside the ECO's sign-off; 18 min 51 s in ci-26 on 1fa7146, nothing beside it, with the ECO's lock, design and bench and its two hint runs added; 21 min 38 s in ci-25 on a905084, beside own checks of both layouts; earlier: 10 min 51 s in ci-24 on d622269; 10 min 20 s in ci-23 on f126104; 9 min 58 s in ci-22 on efa36ef, beside release-3's global route; 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
+| CI time | met: 20 min 34 s in ci-30 on 0dc96f2 (clean clone, empty home), beside eco-3's views; 17 min 23 s in ci-29 on ab13b79; 23 min 23 s in ci-28 on b24ae8c (clean clone, empty home), beside clean-3's route; 16 min 9 s in ci-27 on c6f8b27 (clean clone, empty home), beside the ECO's sign-off; 18 min 51 s in ci-26 on 1fa7146, nothing beside it, with the ECO's lock, design and bench and its two hint runs added; 21 min 38 s in ci-25 on a905084, beside own checks of both layouts; earlier: 10 min 51 s in ci-24 on d622269; 10 min 20 s in ci-23 on f126104; 9 min 58 s in ci-22 on efa36ef, beside release-3's global route; 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
 | models' clock tree paths | closed in release-3's views after the tag (views-2, signoff-17): `write_timing_model` wrote the pin arrival of the sink that it chose by latency, so the FF model's latest rising `clk` path read 158.5 ps for a history macro whose latency is 198.5, and the SS model's earliest falling one 195.8 for 235.8. `flow/handoff.tcl` now writes each sink's latency (`flow/tree_paths.tcl`), the views in `release/` were written again from release-3's build (nothing else in them moved), and the view check compares the eight values of each model with the flat run (bad case `check-views-tree-bad`) |
 | CI on c3c5baa | failed after 248 s: ORFS's rule for `1_2_yosys.v` and `1_2_yosys.sdc` names two outputs without grouping them, so under CI's `make -j 4` two Yosys runs shared one work folder and one read the other's half-written `mem.json`. ORFS now runs with `-j1` (f126104), and ci-23 passed on that commit. Earlier CI runs passed with the same race |
-| duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body. The proofs share their cell models, arbiter product, pipeline checks and shell steps in `tests/proofs/common`, but their miters still repeat each engine's port list for its two copies and the cut banks of each engine, which `duplicates` lists as 126 pairs against 836d211 with the three proofs of the last draws (137 before the common folder, for fewer proofs). The record_reset and clock_gates proofs both prove the same arbiter product, with other solvers. The ECO stage's held route repeats its hold, route and release steps in `flow/function_eco.tcl` and `flow/function_eco_clean.tcl`, and the clean step's marker count repeats that of the base's frozen hold-buffer stage (`duplicates --change --base af2b59e`) |
+| duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body. The proofs share their cell models, arbiter product, pipeline checks and shell steps in `tests/proofs/common`, but their miters still repeat each engine's port list for its two copies and the cut banks of each engine, which `duplicates` lists as 126 pairs against 836d211 with the three proofs of the last draws (137 before the common folder, for fewer proofs). The record_reset and clock_gates proofs both prove the same arbiter product, with other solvers. The retired clean-2 step (`flow/retired/function_eco_clean_2.tcl`) repeats a few lines of `flow/function_eco.tcl` and of the base's frozen hold-buffer stage, as it did in the build at ab13b79 (`duplicates --change`) |
 
 ## Outline and RTL freeze
 
