@@ -129,3 +129,67 @@ proc release_wires {held} {
     }
     puts "held wires released: [expr {[llength $held] / 4}] nets, each wire as it was"
 }
+
+# The router takes a special net's shapes as fixed shapes but does not judge corner spacing against them; against an
+# obstruction it does. hold_corners block held box: copies every shape of the held nets on M2 and above that touches
+# the box (x1 y1 x2 y2, database units) as an obstruction on its layer, vias by their metal boxes, and returns the
+# obstructions. The copies lie exactly over the held wires, so the router keeps its new wires to the rules against
+# them as well. release_corners removes them.
+proc hold_corners {block held box} {
+    lassign $box bx1 by1 bx2 by2
+    set obstructions {}
+    foreach {net wire digest guides} $held {
+        foreach shape [wire_shapes $wire] {
+            if {[llength $shape] == 3} {
+                lassign $shape via x y
+                set boxes [lmap via_box [$via getBoxes] {
+                    set layer [$via_box getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} continue
+                    list $layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                        [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]
+                }]
+            } else {
+                set boxes [list $shape]
+            }
+            foreach box $boxes {
+                lassign $box layer x1 y1 x2 y2
+                if {[$layer getRoutingLevel] < 2 || $x2 < $bx1 || $x1 > $bx2 || $y2 < $by1 || $y1 > $by2} continue
+                lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    puts "held corners: [llength $obstructions] obstructions over the held wires near the free nets"
+    return $obstructions
+}
+proc release_corners {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
+# free_box block names margin: the box of the named nets' global route guides, margin wider on each side
+proc free_box {block names margin} {
+    set box {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name is not in the database"
+        }
+        foreach guide [$net getGuides] {
+            set rect [$guide getBox]
+            set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            if {![llength $box]} {
+                set box $shape
+            }
+            lassign $box bx1 by1 bx2 by2
+            lassign $shape x1 y1 x2 y2
+            set box [list [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}] [expr {max($bx2, $x2)}] \
+                         [expr {max($by2, $y2)}]]
+        }
+    }
+    if {![llength $box]} {
+        error "none of the [llength $names] nets has a guide"
+    }
+    lassign $box bx1 by1 bx2 by2
+    return [list [expr {$bx1 - $margin}] [expr {$by1 - $margin}] [expr {$bx2 + $margin}] [expr {$by2 + $margin}]]
+}
