@@ -218,8 +218,7 @@ write_db $build/eco_place.odb
 
 # routes
 # Every net whose pins changed loses its wires, and the router routes those nets and the new ones while every other
-# routed net is held (flow/held_wires.tcl), with obstruction copies of the held wires near them, against which the
-# router judges corner spacing.
+# routed net is held (flow/held_wires.tcl).
 foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -228,10 +227,8 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 set held [hold_wires $block $touched]
-set corners [hold_corners $block $held [free_box $block [dict keys $touched] [expr {5 * $micron}]]]
 file delete {*}[glob -nocomplain $build/eco_held_drc.rpt*]
 detailed_route -output_drc $build/eco_held_drc.rpt -droute_end_iter 33 -verbose 1
-release_corners $corners
 release_wires $held
 set markers [report_entries $build/eco_held_drc.rpt]
 set unrouted [unrouted_nets $block]

@@ -1,16 +1,14 @@
 # Rules between the ECO's wires and the held ones, and routes again until none is broken
 # The router of flow/function_eco.tcl takes the held nets' wires as fixed shapes and does not judge every rule
-# between them and its own new wires (corner spacing on M2 and M3 among them, which the obstruction copies of the
-# held wires bring back near the free nets), and it cannot move a held wire, so its own marker count is not the
-# result. The route is taken as finished only after a check with
+# between them and its own new wires (corner spacing on M2 and M3 among them), and it cannot move a held wire, so its
+# own marker count does not show every marker that it leaves. The route is taken as finished only after a check with
 # every net regular. The stage runs in rounds, each step in a session of its own, since a session that has checked
 # the rules or held special nets keeps router state that a later route in it would use (DRT-0218):
 #   STEP=check: reads the last round's database (eco_held.odb in round 1), checks the rules around every free net
 #     with every net regular, and copies the database to eco_route.odb if no marker names a free net; otherwise the
 #     nets that the markers name join the free nets (eco_free.txt).
 #   STEP=route: reads the same database, holds every routed net but the free ones (their wires kept, so that the
-#     router mends them where they break a rule) with obstruction copies of the held wires near the free nets, as the
-#     held route does, routes, and writes eco_clean_ROUND.odb.
+#     router mends them where they break a rule), routes, and writes eco_clean_ROUND.odb.
 # The free nets are the ECO's own (eco_nets.txt) and those that earlier rounds' markers named.
 source flow/setup.tcl
 source flow/routing.tcl
@@ -49,12 +47,9 @@ proc route_step {round build free} {
     puts "round $round: routed again with [dict size $free] free nets and every other net held"
     set_routing_layers -signal M2-M7 -clock M6-M7
     set held [hold_wires $block $free]
-    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-    set corners [hold_corners $block $held [free_box $block [dict keys $free] $margin]]
     set report $build/eco_clean_${round}_route.rpt
     file delete $report
     detailed_route -output_drc $report -droute_end_iter 33 -verbose 1
-    release_corners $corners
     release_wires $held
     puts "round $round: router markers [report_entries $report] (its own count, which the next check does not rely on)"
     write_db $build/eco_clean_$round.odb
@@ -108,61 +103,15 @@ proc check_step {round build free input last_rounds} {
     }
     set named {}
     set markers 0
-    set stuck {}
     foreach entry $entries {
         set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $entry] {set name}]
         if {![llength $nets]} {
             error "round $round: a marker names no net: [string trim $entry]"
         }
-        set free_named [lmap name $nets {expr {[dict exists $free $name] ? $name : [continue]}}]
-        if {[llength $free_named]} {
+        if {[llength [lmap name $nets {expr {[dict exists $free $name] ? $name : [continue]}}]]} {
             incr markers
             lappend named {*}$nets
             puts "round $round: marker [lindex [split [string trim $entry] "\n"] 0] between [join $nets { and }]"
-            if {[llength $free_named] == [llength $nets]} {
-                if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $entry -> x1 y1 x2 y2]} {
-                    error "round $round: a marker without a box: [string trim $entry]"
-                }
-                lappend stuck [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $micron)}}]
-            }
-        }
-    }
-    # A marker between free nets alone is one that the router left with every other net held, so the held nets whose
-    # wires come within 0.1 um of it are left free as well.
-    if {[llength $stuck]} {
-        set reach [expr {round(0.1 * $micron)}]
-        set stuck [lmap box $stuck {
-            lassign $box x1 y1 x2 y2
-            list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]
-        }]
-        foreach net [$block getNets] {
-            if {[dict exists $free [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-                continue
-            }
-            set near 0
-            foreach guide [$net getGuides] {
-                set rect [$guide getBox]
-                foreach box $stuck {
-                    lassign $box x1 y1 x2 y2
-                    if {[$rect xMax] >= $x1 && [$rect xMin] <= $x2 && [$rect yMax] >= $y1 && [$rect yMin] <= $y2} {
-                        set near 1
-                    }
-                }
-            }
-            if {!$near} continue
-            foreach shape [wire_shapes [$net getWire]] {
-                if {[llength $shape] == 3} {
-                    lassign $shape via x y
-                    set shape [list $via $x $y $x $y]
-                }
-                lassign $shape -> sx1 sy1 sx2 sy2
-                foreach box $stuck {
-                    lassign $box x1 y1 x2 y2
-                    if {$sx2 >= $x1 && $sx1 <= $x2 && $sy2 >= $y1 && $sy1 <= $y2} {
-                        lappend named [$net getName]
-                    }
-                }
-            }
         }
     }
     puts "round $round: $markers markers name a free net,\
