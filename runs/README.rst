@@ -194,6 +194,12 @@ goals-1     sign-off   ``--only                n/a       n/a       n/a       n/a
                        eco-3
 signoff-23  sign-off   ``--record`` on eco-3   +16.2     0         +4.4 ps   n/a       0     SIGNOFF OPEN, 29 passed;
             run                                                                              nets_rerouted 37
+eco-4       ECO        held corners            n/a       0         met       n/a       0     the held route's one
+                       (obstruction copies),                                                 marker a short between ECO
+                       1e477f1                                                               nets; 10 held nets freed
+goals-2     sign-off   ``--only                n/a       n/a       n/a       n/a       n/a   38 nets rerouted against
+            goals      frozen,goals`` on                                                     29; eco-4 not taken
+                       eco-4
 ==========  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
@@ -217,7 +223,7 @@ signoff-7 and own-checks-3), ``route9.rst`` (eco-trial-1, tree-trial-1, route-9,
 signoff-10, signoff-11 and signoff-12) and ``release2.rst`` (release-2, drc-4 and drc-5), ``tree_trials.rst`` (t1 to t9) and ``release3.rst`` (release-3,
 signoff-13 to signoff-17, drc-6, drc-7 and views-2) and ``release4.rst`` (rebuild-1, signoff-18, eco-1 and
 signoff-19) and ``release5.rst`` (rebuild-2, signoff-20, eco-2, clean-1 to clean-3 and signoff-21) and ``release6.rst`` (eco-3,
-signoff-22, drc-8, goals-1, signoff-23 and ci-30). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+signoff-22, drc-8, goals-1, signoff-23, trial-3, eco-4, goals-2 and ci-30). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
 placement trials on its scan database, beside route-6.
 
 Continuous integration

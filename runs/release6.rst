@@ -100,6 +100,30 @@ Setup at SS was +16.2 ps (16.188 ps, against eco-2's 16.168), hold at FF +4.4 ps
 Frozen kept all six items with no exception; 9 cells were added and none removed, resized or moved. LVS passed with
 the GDS streamed again.
 
+Held corners (trial-3, eco-4, goals-2)
+--------------------------------------
+
+A fourth attempt at ``nets_rerouted`` tried to make the held route itself judge corner spacing. In a session that
+held every net but the ECO's on eco-3's held database, ``drt::check_drc`` found only the short; with the held wires
+on M2 and M3 near the ECO's nets copied as obstructions as well, it found the six corner-spacing markers of signoff-21
+and one more, so the router judges that rule against obstructions but not against special wires
+(``build/eco/trial2``). Commit 1e477f1 copied the held wires near the free nets as obstructions in the held route and
+in the clean step's routes (256,781 of them), and let a marker between free nets alone, which the router had left
+with every other net held, free the held nets within 0.1 um of it.
+
+- Trial-3 (by hand, ``build/eco/trial3``, the stage's command lines): the held route ended with one marker, a short
+  between ``arbiter/_1119_`` and ``eco_net_0``, both ECO nets, where eco-2's held route had left its short; no
+  corner-spacing marker. The clean step's first route, before the neighbours were freed, kept that short through its
+  iterations and was stopped. With the neighbours freed, round 1 left ten held nets free, and round 2's check found
+  no marker on a free net; the timing check met setup and hold, with the handshake levels as in eco-3.
+- Eco-4: ``make eco-layout`` with 1e477f1, 01:55 to 02:24, the same rounds as trial-3.
+- Goals-2: ``signoff run ... --only frozen,goals --out build/signoff/eco_goals`` on eco-4 measured 38 rerouted nets,
+  against eco-3's 37: nine of the ten nets freed beside the short were rewritten.
+
+Eco-4 was no better, so the stage went back to eco-3's scripts (0460d30), and 1e477f1's change is kept outside the
+build as ``flow/retired/held_corners.patch``. The short between the two ECO nets is where every held route so far
+has left one (eco-2: against the held ``arbiter/_3185_``), so no route of these has had the 29 nets alone.
+
 Ci-30
 -----
 

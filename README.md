@@ -28,8 +28,9 @@ router of the held route does not judge corner spacing between its new wires and
 rules with every net regular after it and routes again with the nets that the markers name left free, until no marker
 names a free net (three rounds in eco-3). The 8 held nets that the markers named were moved, which makes the 37.
 Release 1.2's frozen layout misses the handshake bound by 97.9 ps (signoff-20), which `signoff/pending` lists for the
-base configuration. Clean-2's step, which release 1.3's layout no longer uses, is kept outside the build and CI as
-`flow/retired/function_eco_clean_2.tcl`; it runs in the ECO stage at ab13b79.
+base configuration. Routes that release 1.3's layout no longer uses are kept outside the build and CI in `flow/retired`:
+clean-2's step (`function_eco_clean_2.tcl`, which runs in the ECO stage at ab13b79) and eco-4's held corners
+(`held_corners.patch`, which runs at 1e477f1).
 
 | target (release 1.3) | limit | measured | run |
 |---|---|---|---|
@@ -118,7 +119,7 @@ gatesim`, 24 of 24).
 
 | item | state |
 |---|---|
-| ECO's rerouted nets | open: 37 nets against the goal of 29 (eco-3, signoff-23). The held route's router does not judge corner spacing between its new wires and held ones, so the stage checks the rules with every net regular and routes again with the nets that markers name left free; in eco-3 that moved 8 held nets (a short and eight corner-spacing markers in two rounds). Routing and DRC come first and pass. The attempts at the goal: eco-1's free route (79 against 27, clean, signoff-19), eco-2's held route with clean-2 (30, six corner-spacing markers, signoff-21), clean-3 (rounds in one session, stopped) and eco-3. A held route that keeps new wires a corner spacing away from held corners (for example, obstructions over the held wires' corners near the changed nets) might reach 29; it was not tried |
+| ECO's rerouted nets | open: 37 nets against the goal of 29 (eco-3, signoff-23). The held route's router does not judge corner spacing between its new wires and held ones, so the stage checks the rules with every net regular and routes again with the nets that markers name left free; in eco-3 that moved 8 held nets (a short and eight corner-spacing markers in two rounds). Routing and DRC come first and pass. The attempts at the goal: eco-1's free route (79 against 27, clean, signoff-19), eco-2's held route with clean-2 (30, six corner-spacing markers, signoff-21), clean-3 (rounds in one session, stopped), eco-3, and eco-4, whose held route copied the held wires as obstructions so that the router judged corner spacing against them (38, goals-2; kept as `flow/retired/held_corners.patch`, which runs at 1e477f1). Every held route has left a short at `eco_net_0`'s pins that only a freed held neighbour clears |
 | handshake bound on release 1.2 | the counters' acknowledge level reads 329.9 ps against 250 (-97.9 ps in signoff-20, both modes), since release 1.2's layout stages did not read the bound; listed in `signoff/pending` for the base configuration, and mended in release 1.3 (+120.2 ps in eco-2's own timing check). The guards of `flow/handshake_mend.tcl` were not run on a bad input |
 | ECO's bench run in sign-off | the design file holds the locked testbench's twelve runs, the most that sign-off takes, so `contention_hint` is an extra bench of the ECO's configuration. Sign-off's bench check does not run it, and its coverage and mutants count it except under the release bars. `make eco-bench-hint` and `make eco-bench-frozen` (in `make ci`) run it alone through sign-off's bench |
 | release 1.3 in a clean clone | not run. Rebuild-2 ran `make final` in this checkout from an empty build folder; eco-3's layout stage ran by make on that build, its GDS was streamed again by hand after the stream rule was mended (7bc9b81), and its views, sign-off and own checks ran target by target |
