@@ -200,6 +200,11 @@ eco-4       ECO        held corners            n/a       0         met       n/a
 goals-2     sign-off   ``--only                n/a       n/a       n/a       n/a       n/a   38 nets rerouted against
             goals      frozen,goals`` on                                                     29; eco-4 not taken
                        eco-4
+eco-5       ECO        eco-3's stage again,    n/a       0         met       n/a       0     eco-3's rounds line for
+                       0460d30                                                               line
+goals-3     sign-off   ``--only                n/a       n/a       n/a       n/a       n/a   37 nets rerouted, as
+            goals      frozen,goals`` on                                                     signoff-23
+                       eco-5
 ==========  =========  ======================  ========  ========  ========  ========  ====  ===========================
 
 The route-2 rows are stages of one run (``make final`` from synthesis). Its placement and tree rows are in function
@@ -223,7 +228,7 @@ signoff-7 and own-checks-3), ``route9.rst`` (eco-trial-1, tree-trial-1, route-9,
 signoff-10, signoff-11 and signoff-12) and ``release2.rst`` (release-2, drc-4 and drc-5), ``tree_trials.rst`` (t1 to t9) and ``release3.rst`` (release-3,
 signoff-13 to signoff-17, drc-6, drc-7 and views-2) and ``release4.rst`` (rebuild-1, signoff-18, eco-1 and
 signoff-19) and ``release5.rst`` (rebuild-2, signoff-20, eco-2, clean-1 to clean-3 and signoff-21) and ``release6.rst`` (eco-3,
-signoff-22, drc-8, goals-1, signoff-23, trial-3, eco-4, goals-2 and ci-30). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
+signoff-22, drc-8, goals-1, signoff-23, trial-3, eco-4, goals-2, eco-5, goals-3, ci-30 and ci-31). Spread-trial-1 and gr-trial-2 ran on route-5's repair-round database and the
 placement trials on its scan database, beside route-6.
 
 Continuous integration
@@ -291,4 +296,4 @@ passed in 15 min 41 s. The target of 20 minutes is met on both runs.
 Run ci-27, a clean clone of c6f8b27 under ``.ci/run`` with an empty home folder, passed in 16 min 9 s beside the
 ECO's sign-off (signoff-21). Run ci-28, a clean clone of b24ae8c, passed in 23 min 23 s beside clean-3's route. Run
 ci-29, a clean clone of ab13b79, passed in 17 min 23 s. Run ci-30, a clean clone of 0dc96f2, passed in 20 min 34 s
-beside eco-3's views.
+beside eco-3's views, and run ci-31, a clean clone of 0460d30, in 20 min 30 s beside eco-5's route.

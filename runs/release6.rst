@@ -98,7 +98,9 @@ Signoff-23
 
 Setup at SS was +16.2 ps (16.188 ps, against eco-2's 16.168), hold at FF +4.4 ps and the workload's power 92.28 mW.
 Frozen kept all six items with no exception; 9 cells were added and none removed, resized or moved. LVS passed with
-the GDS streamed again.
+the GDS streamed again. The ECO's own checks, which the same make ran after sign-off (floorplan and scan, clock
+report, Vt mix, channel cells, scan shift, four-state, view check, every bad case, the hint runs and the ECO stage's
+cases), passed on eco-3 (make exit 0); the clock report gave 317.9 ps of insertion and 44.9 ps of skew at SS.
 
 Held corners (trial-3, eco-4, goals-2)
 --------------------------------------
@@ -124,8 +126,18 @@ Eco-4 was no better, so the stage went back to eco-3's scripts (0460d30), and 1e
 build as ``flow/retired/held_corners.patch``. The short between the two ECO nets is where every held route so far
 has left one (eco-2: against the held ``arbiter/_3185_``), so no route of these has had the 29 nets alone.
 
-Ci-30
------
+Eco-5 and goals-3
+-----------------
+
+``make eco-layout`` with the stage of 0460d30 (eco-3's scripts again), 02:31 to 02:59, repeated eco-3's rounds line
+for line (7, 2, then 0 markers on free nets; 37 nets free), and its timing check met setup and hold. ``make
+eco-final`` streamed its GDS, and ``--only frozen,goals`` (goals-3) measured 37 rerouted nets, as signoff-23 did on
+eco-3. ``make release-views`` wrote its views. The build folder now holds eco-5, which stands for eco-3.
+
+Ci-30 and ci-31
+---------------
 
 Run ci-30, a clean clone of 0dc96f2 under ``.ci/run`` with an empty home folder, passed in 20 min 34 s beside
 eco-3's views.
+
+Run ci-31, a clean clone of 0460d30, passed in 20 min 30 s beside eco-5's route.

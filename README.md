@@ -122,14 +122,14 @@ gatesim`, 24 of 24).
 | ECO's rerouted nets | open: 37 nets against the goal of 29 (eco-3, signoff-23). The held route's router does not judge corner spacing between its new wires and held ones, so the stage checks the rules with every net regular and routes again with the nets that markers name left free; in eco-3 that moved 8 held nets (a short and eight corner-spacing markers in two rounds). Routing and DRC come first and pass. The attempts at the goal: eco-1's free route (79 against 27, clean, signoff-19), eco-2's held route with clean-2 (30, six corner-spacing markers, signoff-21), clean-3 (rounds in one session, stopped), eco-3, and eco-4, whose held route copied the held wires as obstructions so that the router judged corner spacing against them (38, goals-2; kept as `flow/retired/held_corners.patch`, which runs at 1e477f1). Every held route has left a short at `eco_net_0`'s pins that only a freed held neighbour clears |
 | handshake bound on release 1.2 | the counters' acknowledge level reads 329.9 ps against 250 (-97.9 ps in signoff-20, both modes), since release 1.2's layout stages did not read the bound; listed in `signoff/pending` for the base configuration, and mended in release 1.3 (+120.2 ps in eco-2's own timing check). The guards of `flow/handshake_mend.tcl` were not run on a bad input |
 | ECO's bench run in sign-off | the design file holds the locked testbench's twelve runs, the most that sign-off takes, so `contention_hint` is an extra bench of the ECO's configuration. Sign-off's bench check does not run it, and its coverage and mutants count it except under the release bars. `make eco-bench-hint` and `make eco-bench-frozen` (in `make ci`) run it alone through sign-off's bench |
-| release 1.3 in a clean clone | not run. Rebuild-2 ran `make final` in this checkout from an empty build folder; eco-3's layout stage ran by make on that build, its GDS was streamed again by hand after the stream rule was mended (7bc9b81), and its views, sign-off and own checks ran target by target |
+| release 1.3 in a clean clone | not run. Rebuild-2 ran `make final` in this checkout from an empty build folder. On that build, eco-3's GDS was streamed again by hand after the stream rule was mended (7bc9b81) and signoff-23 ran on it; eco-5 then ran the same stage by make, with its stream and views, and repeated eco-3's rounds and its 37 rerouted nets (goals-3). The ECO's own checks passed on eco-3 (make exit 0 after signoff-23), not on eco-5 |
 | hold margin at FF | +4.4 ps at FF (release-3). The repair stage swaps for hold to 4 ps since 6f518fa; release-3's first sign-off (signoff-13) read +2.0 ps at a macro write-data input under the old margin of 2 ps. The worst hold paths are macro inputs, whose 70 ps hold binds at FF (design review C1) |
 | scan inputs' hold in the views | closed: +38.92 ps at FF in the view check of release-3's first views (release-2: -1.83 ps), because each chain is now led by an earliest-clocked flop. The view check fails any port group's hold under the hand-off budget (bad case `check-views-hold-bad`). The view check inside the release make also failed the scan group's setup at SS (-472.23 ps), which is negative by design; the rule was narrowed to hold in a7d70b1 |
 | hold-buffer stage's check | its check step was seen to fail once by hand on route-11's unbuffered database. In `make own-checks`, `eco-buffer-bad` (an endpoint the database does not hold) and `eco-buffer-moved-bad` (a tap cell left SUGGESTED, which legalization moves) each stop the apply step with their own error on route-13. No spoiled input reaches the cell-count rule, so `eco-buffer-count-bad` runs a copy of the stage that buffers one endpoint twice, and on rebuild-1's database it stopped with "1 buffers asked for, 2 cells added, 0 removed" |
 | counters run's guard | the counters run fails unless its reads of `ISSUED` include 0000_ffff and 0001_0000. `make counters-guard-bad` (in `make own-checks`) runs it on a testbench copy whose first read falls past the carry, and the guard stops it. No input is known in which a step of two requests skips 0000_ffff, the case that the guard's comment names. The run adds 67,433 cycles, so the twelve runs now take 210,707 cycles and every gate-level repeat about half as long again as in release-2's sign-off |
 | DRC windows | the deck judges 125 of the die's 621 windows per draw; the default draw and seeds 4 and 5 ran on release-3's GDS (signoff-15, drc-6, drc-7) and on release-2's with 0 markers, and the windows that no draw took are not checked |
 | hold repair time at global route | 9.2 minutes on one thread in release-3 (952 endpoints, 1,323 buffers), against 27.6 minutes in release-2 (3,411 endpoints, 3,547 buffers) |
-| CI time | met: 20 min 34 s in ci-30 on 0dc96f2 (clean clone, empty home), beside eco-3's views; 17 min 23 s in ci-29 on ab13b79; 23 min 23 s in ci-28 on b24ae8c (clean clone, empty home), beside clean-3's route; 16 min 9 s in ci-27 on c6f8b27 (clean clone, empty home), beside the ECO's sign-off; 18 min 51 s in ci-26 on 1fa7146, nothing beside it, with the ECO's lock, design and bench and its two hint runs added; 21 min 38 s in ci-25 on a905084, beside own checks of both layouts; earlier: 10 min 51 s in ci-24 on d622269; 10 min 20 s in ci-23 on f126104; 9 min 58 s in ci-22 on efa36ef, beside release-3's global route; 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
+| CI time | met: 20 min 30 s in ci-31 on 0460d30 (clean clone, empty home), beside eco-5's route; 20 min 34 s in ci-30 on 0dc96f2 (clean clone, empty home), beside eco-3's views; 17 min 23 s in ci-29 on ab13b79; 23 min 23 s in ci-28 on b24ae8c (clean clone, empty home), beside clean-3's route; 16 min 9 s in ci-27 on c6f8b27 (clean clone, empty home), beside the ECO's sign-off; 18 min 51 s in ci-26 on 1fa7146, nothing beside it, with the ECO's lock, design and bench and its two hint runs added; 21 min 38 s in ci-25 on a905084, beside own checks of both layouts; earlier: 10 min 51 s in ci-24 on d622269; 10 min 20 s in ci-23 on f126104; 9 min 58 s in ci-22 on efa36ef, beside release-3's global route; 7 min 38 s in ci-21 on 4838470, with the twelve runs and every proof; 7 min 38 s in ci-19 on 5cdfef1; 7 min 40 s in ci-18 on d93bc8d, beside signoff-12; 6 min 57 s in ci-17 on ae07c90; 15 min 41 s in ci-15 on the old machine |
 | models' clock tree paths | closed in release-3's views after the tag (views-2, signoff-17): `write_timing_model` wrote the pin arrival of the sink that it chose by latency, so the FF model's latest rising `clk` path read 158.5 ps for a history macro whose latency is 198.5, and the SS model's earliest falling one 195.8 for 235.8. `flow/handoff.tcl` now writes each sink's latency (`flow/tree_paths.tcl`), the views in `release/` were written again from release-3's build (nothing else in them moved), and the view check compares the eight values of each model with the flat run (bad case `check-views-tree-bad`) |
 | CI on c3c5baa | failed after 248 s: ORFS's rule for `1_2_yosys.v` and `1_2_yosys.sdc` names two outputs without grouping them, so under CI's `make -j 4` two Yosys runs shared one work folder and one read the other's half-written `mem.json`. ORFS now runs with `-j1` (f126104), and ci-23 passed on that commit. Earlier CI runs passed with the same race |
 | duplicated code | the stride, spatial and temporal engines repeat their table logic, which stays while the RTL is frozen; the five behavioural SRAM models share their body. The proofs share their cell models, arbiter product, pipeline checks and shell steps in `tests/proofs/common`, but their miters still repeat each engine's port list for its two copies and the cut banks of each engine, which `duplicates` lists as 126 pairs against 836d211 with the three proofs of the last draws (137 before the common folder, for fewer proofs). The record_reset and clock_gates proofs both prove the same arbiter product, with other solvers. The retired clean-2 step (`flow/retired/function_eco_clean_2.tcl`) repeats a few lines of `flow/function_eco.tcl` and of the base's frozen hold-buffer stage, as it did in the build at ab13b79 (`duplicates --change`) |
